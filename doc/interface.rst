@@ -123,8 +123,13 @@ cycles of its handshake (``res_valid`` high at most 22 rising edges after the
 handshake edge). With hits only and ``res_ready`` high, the slice accepts one
 request and returns one result every cycle.
 
-``req_ready`` is low while the core is in reset, while CONTROL.ENABLE is 0,
-and while either credit pool is empty (see the plan). It does not depend on
+``req_ready`` is low while the core is in reset, while CONTROL.ENABLE is 0, in
+a cycle that the slice keeps for a fill write or a replay reissue, and while
+either credit pool is empty. There are 22 result credits: a request or a
+reissue takes one when it enters the pipeline, and it returns when the
+request is queued, when a reissue produces no result, or when a result leaves.
+The replay credits are the 128 queue entries less those in use and less the
+requests between admission and translation. ``req_ready`` does not depend on
 ``req_valid``.
 
 Memory request and fill
@@ -177,8 +182,8 @@ Each of u, v and w becomes a 25-bit fraction ``c`` in units of 2^-24:
 
    * - FP32 input
      - ``c``
-   * - NaN (exponent 255, mantissa not 0)
-     - the request returns quiet NaN
+   * - NaN of either sign (exponent 255, mantissa not 0)
+     - the request returns quiet NaN; this row comes before the others
    * - sign 1 (negative numbers, -0.0, -inf)
      - 0
    * - exponent 0 (+0.0 and subnormals)
@@ -200,7 +205,10 @@ is voxel 0 of the next (the apron). On each axis the brick coordinate is
 ``b = floor(i / 7)`` (0 to 292, 9 bits) and the local offset ``o = i - 7b``
 (0 to 6). The sample's two corners on that axis are local voxels ``o`` and
 ``o + 1`` of brick ``b``. A volume's directory covers ``floor((s - 1) / 7) + 1``
-bricks on that axis, so a coordinate of exactly 1.0 still lands inside it.
+bricks on that axis, so a coordinate of exactly 1.0 still lands inside it. Voxels beyond the far
+edge of a volume (the last apron, and the whole extra brick when ``s - 1`` is a
+multiple of 7) are only ever corners of zero weight, so their contents never
+change a result.
 
 The translation tag is the volume (4 bits) and the three 9-bit brick
 coordinates, 31 bits.
@@ -224,10 +232,13 @@ taken modulo 2^40. An entry is 32 bits:
    * - 30
      - reserved, ignored
    * - 29:0
-     - brick address bits 39:10 (a brick is 1,024-byte aligned)
+     - brick address bits 39:10 (a brick is 1,024-byte aligned); ignored when PRESENT is 0
 
 Every sample of an empty brick is +0.0, and the slice reads no brick memory for
-it.
+it. The walker reads a directory entry through its 16-byte line: the line
+request goes to the entry address with bits 3:0 cleared, and the entry is
+number ``(address >> 2) & 3`` of the line. The walk cache is direct mapped on
+the line address, with index ``address[11:4]`` and tag ``address[39:12]``.
 
 Pool layout
 ~~~~~~~~~~~
@@ -375,7 +386,7 @@ changes nothing. Writes to read-only fields are ignored.
      - RW
      - 0
 
-Unused bits read 0.
+Unused bits read 0, and writes to them are ignored.
 
 .. list-table:: CONTROL, 0x200
    :header-rows: 1
@@ -461,8 +472,8 @@ exactly one result.
      - RESULTS
      - result handshake
 
-A request with a NaN coordinate or a disabled volume counts as a request and
-a result, and as neither hit nor miss.
+A request with a NaN coordinate, a disabled volume or a volume with a size of
+0 counts as a request and a result, and as neither hit nor miss.
 
 Resets
 ------
