@@ -3,7 +3,7 @@ Taipan-TEX interface
 
 Taipan-TEX is one volume texture sampler slice. It takes trilinear sample
 requests from the ray-march unit, translates each request's brick through a
-32-entry translation buffer, gathers the eight corner voxels from the brick
+translation buffer of ``TB_ENTRIES`` entries (32 planned), gathers the eight corner voxels from the brick
 pool and returns one filtered FP32 sample. Misses wait in a replay queue while
 a walker fetches the brick from device memory. This note gives everything that
 is visible at the ports and registers, to the bit, so that a bench can be
@@ -156,7 +156,8 @@ A brick is 64 beats, already swizzled in memory: beat ``i`` is word ``i / 8``
 of bank ``i mod 8``. A bank word holds eight FP16 voxels, lane ``j`` in bits
 ``16j + 15 : 16j``.
 
-``fill_ready`` is high only while beats are owed. The slice never issues a new
+``fill_ready`` is high only while beats are owed, and it may drop between
+beats, for example while a bank word waits for its pool write. The slice never issues a new
 request before every beat of the previous one has been accepted.
 
 Memory side reset rule. The memory path must drop this slice's outstanding
@@ -497,7 +498,7 @@ only the AXI4-Lite handshakes. Both together reset everything.
      - 4 ``axi_clk`` cycles
      - every AXI4-Lite valid and ready output low
    * - both
-     - 8 ``clk`` cycles
+     - 8 ``clk`` cycles of overlap
      - all of the above, ``mem_valid`` and ``fill_ready`` low
 
 A request can be accepted in the first cycle after ``rst_n`` rises once

@@ -1,0 +1,179 @@
+Taipan-TEX design review
+========================
+
+The plan of the slice was reviewed before any design work, from the
+requirements and the plan alone. It was read against concrete cases, worked
+through step by step. They covered ordinary operation, limits, errors and mode
+changes, and area and pin counts against the floorplan, and the timing, clock
+and power budgets were recomputed. Only faults that a case could show were
+kept. Nothing was simulated or run for the review itself, so every row names
+the test or run that will cover it. The first fourteen rows come from the
+first reading. The last six come from a second reading of the corrected plan.
+The plan carries every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 9 35 18
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - ``res_ready`` is held low until the result buffer is full, then the
+       head's brick finishes filling. Its reissues hit and reach the buffer
+       with no free entry, and since nothing stalls after admission, results
+       are lost.
+     - serious
+     - A new request or a replay hole takes a result credit at admission. It
+       comes back on a push into the replay queue or when the result leaves.
+       Queued requests hold none, so hits go on during a walk.
+     - bench run backpressure
+   * - With 24 credits and a 17-cycle pipeline, ``res_ready`` low for 8
+       cycles under a full request stream leaves 23 results ahead of every
+       later hit, which then takes 24 cycles for as long as the stream lasts.
+     - serious
+     - 22 result credits, so at most 21 results are ahead of any admitted
+       request. A hit then leaves within 22 cycles while ``res_ready`` stays
+       high, and 22 credits still cover the 17-cycle depth at full rate.
+     - bench run workload
+   * - The queue holds A(X), B(X), C(Y), and reissue holes come back to back
+       after X fills. C misses and starts its walk, and the next hole brings C
+       again as a pending hit and pushes a second copy. C's tag returns twice
+       and the queue can overflow.
+     - serious
+     - A reissue never pushes. The head stays at the head, and the holes
+       behind it pass through empty.
+     - bench run review_cases
+   * - ``rst_n`` alone after 20 of 64 brick beats. Fill beats carry no ID, so
+       the next directory-line request takes old beat 20 as its line, and
+       every later walk is 44 beats out of step.
+     - serious
+     - The memory request register and the owed-beat count are cleared only
+       when both resets are asserted. After ``rst_n`` alone the slice
+       completes the pending request and discards the owed beats before it
+       issues a new one.
+     - bench run resets
+   * - A descriptor or translation entry behind a clock gate that opens only
+       on a write keeps its power-up value through a synchronous reset. A
+       stage's valid bit behind a gate keeps a stale value and repeats a
+       result.
+     - serious
+     - Gates cover data registers only. Valid bits, state and every flop whose
+       reset matters run on the free-running clock, and the gate wrapper opens
+       while its domain is in reset.
+     - bench run resets
+   * - After one counter clear, ``axi_rst_n`` alone resets the AXI side of a
+       toggle crossing. The core sees a change and clears its counters and
+       invalidates in mid-traffic. After two clears nothing happens.
+     - serious
+     - Only the AXI4-Lite handshakes stay in the ``axi_clk`` domain, and every
+       register lives in the ``clk`` domain. An access crosses as a level held
+       for one ``axi_clk`` cycle and is acted on once. The address ready
+       signals are low while the core is in reset.
+     - bench run resets_axi
+   * - An AXI reset clears a volume's descriptor while its misses are queued.
+       The head's reissue bypasses the enable check of the address unit, and
+       the walker builds a directory address from base 0 and stride 0 and
+       installs a wrong brick.
+     - serious
+     - Descriptors live in the core domain and only software changes them.
+       The walker checks that the volume is usable before each walk, so an
+       unusable volume completes its queued requests as quiet NaN with no
+       memory request.
+     - bench run empty_disabled
+   * - The pool banks are single-port, so a hole for each fill beat blocks
+       the reads in all eight banks for 64 cycles per brick. At one brick per
+       256 hits the rate falls to about 0.80 sample per cycle.
+     - serious
+     - Beats arrive word-major, each bank channel latches its own beat in a
+       write register, and one hole writes all eight banks. A brick costs 8
+       pool cycles.
+     - bench run misses
+   * - Two facing bank pairs leave only about 11 µm of the 118 µm leg beside
+       banks 4 to 7, before halos. The result pins and the filter tail do not
+       fit there.
+     - minor
+     - They sit in the band between banks 4 to 7 and the inside corner, with
+       the result pins on the vertical notch edge just north of the corner.
+     - floorplan check
+   * - Sixteen chains of equal length, each in one clock domain, cannot be
+       built, because the ``axi_clk`` flops do not fill a whole number of
+       equal chains.
+     - minor
+     - Chain lengths are balanced within each domain.
+     - scan check
+   * - With (size - 1) a multiple of 7, a coordinate of 1.0 lands at offset 0
+       of a brick one past the volume's directory. A size of 0 has no defined
+       result.
+     - minor
+     - The directory covers floor((size - 1) / 7) + 1 bricks per axis. A
+       size of 0 makes the volume unusable, and its requests return quiet
+       NaN.
+     - bench run edges_special, bench run empty_disabled
+   * - The kit's SRAM models start unknown and OR each write into the old
+       word, and one macro has no model. The first fill of a slot reads back
+       unknown or wrong data in simulation.
+     - minor
+     - The project writes its own simulation models of all three macros, in
+       which a write replaces the word.
+     - bench run misses
+   * - The walk-cache valid bit is kept both in the tag macro and in flops.
+       The macro copy cannot be cleared in one cycle, so after a reset or an
+       invalidate the two copies disagree.
+     - minor
+     - Valid bits in flops only, so a reset or an invalidate clears them at
+       once.
+     - bench run resets, bench run review_cases
+   * - An SRAM clock 40 ps early at SS is only about 24 ps early at FF. That
+       leaves about 6 ps of hold slack at the macro inputs in A0 and about
+       1 ps with B0's 10 ps uncertainty, while B0 freezes the clock tree.
+     - minor
+     - Every A0 run reports the hold slack at the macro inputs at FF with
+       10 ps of uncertainty, and the count of B0 fixes.
+     - A0 run report: macro-input hold at FF
+   * - The head's brick has been written, and an invalidate clears its entry
+       before the head reissues. The reissue misses, but only a head's first
+       miss started a walk, so no walk starts and the replay queue hangs.
+     - serious
+     - Any reissue miss of the head starts a walk when none is in progress
+       and no invalidate is pending.
+     - bench run review_cases
+   * - Software writes INVALIDATE after changing a descriptor, but the
+       invalidate waits for the walker, and software cannot tell when it has
+       taken effect. A request sent too early uses an old directory entry or
+       brick.
+     - serious
+     - CONTROL.INVALIDATE reads 1 until every entry and walk-cache line has
+       been cleared, and software polls it.
+     - bench run review_cases
+   * - Keeping the owed-beat count through ``rst_n`` alone works only if the
+       memory side keeps the request under that reset and drops it under both,
+       which nothing stated. A memory path that drops its request on
+       ``rst_n`` leaves the slice waiting for beats that never come.
+     - serious
+     - A chip integration requirement makes the memory path drop this
+       slice's request and owed beats exactly when both resets are asserted,
+       and keep them under either alone.
+     - bench run resets
+   * - The two clocks are created on their own ports with a common origin, so
+       timing takes them as aligned. A chip that delivers ``axi_clk`` late
+       breaks hold on paths from ``clk`` to ``axi_clk`` that signed off with a
+       few picoseconds of slack.
+     - serious
+     - Chip integration requirement of at most 20 ps skew between the ``clk``
+       and ``axi_clk`` ports at every corner. The SDC adds 20 ps to the setup
+       and hold uncertainty of every path between the two clocks.
+     - sign-off setup and hold between ``clk`` and ``axi_clk``
+   * - A reissue that misses, or hits a pending entry, took a result credit
+       at admission but gives no result and pushes nothing, so the credit
+       never returns. After 22 such reissues ``req_ready`` stays low for good.
+     - serious
+     - Every replay hole that gives no result returns its credit at
+       translation.
+     - bench run misses
+   * - An FP16 infinite or NaN voxel has no fixed-point value, so a sample
+       with such a corner has no defined result.
+     - minor
+     - A special corner with nonzero weight gives quiet NaN. A special corner
+       of zero weight is ignored.
+     - bench run edges_special

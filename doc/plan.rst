@@ -1,0 +1,927 @@
+Taipan-TEX plan
+===============
+
+Taipan-TEX is one volume texture sampler slice of the visualization
+accelerator, built in ASAP7 for 1.06 GHz. The chip carries 64 identical
+slices. A slice takes trilinear sample requests from the ray-march unit, looks
+up each request's brick in a translation buffer, gathers the eight corner
+voxels from an eight-bank brick pool and returns one filtered FP32 sample per
+cycle on a hit. A request that misses waits in a replay queue while a walker
+reads the brick's directory entry and pulls the brick from device memory.
+
+Everything seen at the ports and registers is specified, to the bit, in the
+interface specification (*Taipan-TEX interface*). This plan does not repeat
+it.
+
+We implement the slice flat, as one level of about 50,000 placed cells and 12
+SRAM macros. The two structures that set the clock, the translation loop and
+the gather, both run between the translation buffer, the pool banks and the
+crossbar, so any partition boundary would cut exactly the paths that matter.
+
+Design and units
+----------------
+
+Every unit is one module in one file. The pipeline units are listed in cycle
+order, and their cycles are in the cycle table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Module
+     - Contents
+   * - ``tex_admission``
+     - request register, choice of slot kind, result and replay credits,
+       ``req_ready``
+   * - ``tex_address_unit``
+     - clamp and scale, 11.8 fixed point, brick coordinate, offset and weights
+   * - ``tex_translate``
+     - translation entries, the lookup, push, pop and walk start
+   * - ``tex_sample_path``
+     - ``tex_pool`` (banks, write registers, lane select), ``tex_crossbar``,
+       eight ``tex_fp16_to_fixed``, ``tex_filter`` with seven ``tex_lerp``,
+       ``tex_fixed_to_fp32``
+   * - ``tex_result_buffer``
+     - 22-entry result FIFO, ``res_valid``
+   * - ``tex_replay_queue``
+     - 128-entry FIFO, push buffer, prefetched head, count for STATUS
+   * - ``tex_walker``
+     - victim choice, directory address, walk cache, brick fetch, fill holes,
+       invalidate
+   * - ``tex_mem_port``
+     - memory request register and count of owed beats
+   * - ``tex_registers``
+     - descriptors, CONTROL, STATUS, INFO and event counters (``clk`` domain)
+   * - ``tex_axil_slave``
+     - AXI4-Lite handshakes (``axi_clk`` domain)
+   * - ``tex_reset_tree``
+     - port register and pipelined fan-out, one per clock domain
+   * - ``tex_clock_gate``
+     - wrapper of the ASAP7 clock gate ``ICGx1_ASAP7_75t_L``
+   * - ``tex_sram_256x128``, ``tex_sram_256x32``, ``tex_sram_128x64``
+     - SRAM macro wrappers
+   * - ``tex_types_pkg``
+     - request record, slot kinds, result kinds
+
+The top module ``taipan_tex`` instantiates the units and carries the parameter
+``TB_ENTRIES``. Internal resets are active high and named ``reset``.
+
+A slot of the pipeline is a bubble, a new request, a replay hole or a fill hole
+(``slot_kind`` 0 to 3). From cycle 5 on, a slot that gives a result carries its
+``result_kind`` (filtered sample, quiet NaN, or +0.0 for an empty brick).
+
+The address unit hands each request on as an 81-bit record, ``tex_request_t``.
+The replay queue stores the same record, padded with zeros to 128 bits.
+
+.. list-table:: Request record, most significant field first
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - ``nan``
+     - 1
+     - NaN coordinate, or volume not usable at cycle 2
+   * - ``volume``
+     - 4
+     - volume number
+   * - ``tag``
+     - 16
+     - request tag
+   * - ``brick_z``, ``brick_y``, ``brick_x``
+     - 9 each
+     - brick coordinate
+   * - ``offset_z``, ``offset_y``, ``offset_x``
+     - 3 each
+     - local offset, 0 to 6
+   * - ``weight_z``, ``weight_y``, ``weight_x``
+     - 8 each
+     - filter weights
+
+A volume is usable when its VOLUME_ENABLE is 1 and none of its sizes is 0.
+
+Cycle table
+-----------
+
+Register k is the flop group at the end of cycle k. Register 1 is the request
+register, written on the request handshake edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Cycle
+     - Stage
+     - Module
+   * - 1
+     - admission and request register
+     - ``tex_admission``
+   * - 2 to 3
+     - FP32 coordinates clamped to [0, 1] and scaled by (size - 1)
+     - ``tex_address_unit``
+   * - 4
+     - fixed point 11.8, brick coordinate (divide by 7), offset, 8-bit weights
+     - ``tex_address_unit``
+   * - 5
+     - translation lookup, the loop
+     - ``tex_translate``
+   * - 6
+     - bank address to the SRAM pins, or one fill write
+     - ``tex_pool``
+   * - 7
+     - SRAM read and lane select beside each bank
+     - ``tex_pool``
+   * - 8
+     - crossbar to the eight corners
+     - ``tex_crossbar``
+   * - 9
+     - FP16 to fixed
+     - ``tex_fp16_to_fixed``
+   * - 10 to 15
+     - seven lerps, two cycles for each of the x, y and z levels
+     - ``tex_filter``, ``tex_lerp``
+   * - 16
+     - fixed to FP32, round to nearest even, special results muxed in
+     - ``tex_fixed_to_fp32``
+   * - 17
+     - result buffer, ``res_valid``
+     - ``tex_result_buffer``
+
+A hit takes 17 cycles of the 22 allowed. The other five are kept for stages
+that timing or wire length may still call for, for example a wire stage in the
+gather. The loop stays one cycle whatever is added.
+
+Bricks step by 7 voxels because of the one-voxel apron, so the corners at
+offset o and o + 1 of an axis always lie in one brick, and no gather crosses a
+brick. A NaN coordinate or an unusable volume gives a quiet NaN result without
+a lookup.
+
+Translation loop
+----------------
+
+The translation buffer has ``TB_ENTRIES`` entries, 24 to 32 and planned 32.
+The count is set after the first synthesis. Entry i owns pool slot i, so with
+fewer than 32 entries the upper slots stay unused and only the hit rate
+changes. A tag is the volume and the three brick coordinates, 4 + 3 x 9 = 31
+bits. Each entry is invalid, pending (a walk is filling its slot), valid, or
+empty (the directory marks the brick empty).
+
+In cycle 5 the registered volume and brick coordinate are compared with every
+entry. The hit vector gives the slot and the outcome, and the outcome drives
+the pool address for cycle 6, the push into the replay queue, the pop of its
+head and the start of a walk.
+
+- Register 4's volume and brick coordinate are kept in four copies, each
+  feeding eight entries, so that no bit fans out to all 32 compares.
+- For a replay hole the compare takes the head's record from the queue's
+  prefetch registers instead of register 4.
+- The walker's entry updates land on the clock edge, so the next request sees
+  them without a bypass.
+- Pool writes and gather reads share cycle 6, one of them per cycle. An entry
+  turns valid on the edge at which the last fill hole of its brick leaves cycle
+  5, so the first request that can hit it reads the pool one cycle after that
+  write and sees the new data.
+
+.. list-table:: Outcomes at translation
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Slot
+     - Lookup
+     - Action
+   * - new request
+     - ``nan`` set
+     - quiet NaN result, no lookup
+   * - new request
+     - valid hit
+     - pool read, filtered sample
+   * - new request
+     - empty hit
+     - +0.0 result
+   * - new request
+     - miss, or pending hit
+     - pushed into the replay queue, result credit returned
+   * - replay hole
+     - queue empty
+     - nothing, result credit returned
+   * - replay hole
+     - head's volume not usable
+     - quiet NaN result, head popped, no walk
+   * - replay hole
+     - valid hit
+     - pool read, filtered sample, head popped
+   * - replay hole
+     - empty hit
+     - +0.0 result, head popped
+   * - replay hole
+     - miss, no walk in progress, no invalidate pending
+     - walk starts, victim marked pending with the head's tag on this edge,
+       head stays, result credit returned
+   * - replay hole
+     - any other miss, or pending hit
+     - head stays, result credit returned
+   * - fill hole
+     -
+     - one word written in all eight banks at cycle 6
+
+Miss path
+---------
+
+Nothing stalls after admission. Admission leaves holes in the request stream
+for pool writes and reissues, and each hole reaches cycle 5 four cycles later,
+where the reissue takes it, and cycle 6, where the pool write takes it. Each
+cycle admission fills its slot in this order of priority:
+
+#. a fill hole, when the walker asks for one,
+#. a replay hole, when the walker is idle, the queue holds more requests than
+   there are replay holes on their way, and a result credit is free,
+#. a new request, when ``req_valid`` is high and both credit pools are
+   non-empty.
+
+Credits
+~~~~~~~
+
+Result credits, 22 in all, one for each result-buffer entry:
+
+- A new request or a replay hole takes one at admission.
+- It comes back when a new request is pushed into the replay queue, when a
+  replay hole gives no result (at cycle 5), or when the result leaves on the
+  result port.
+- Queued requests hold no result credit. Fill holes and bubbles take none, so a
+  walk finishes even while ``res_ready`` is low.
+
+Every admitted request holds a credit, so at most 21 results are ahead of it,
+in the buffer or in the pipeline. With ``res_ready`` high from its handshake
+on, those leave one a cycle, and its own result is in the buffer after 17
+cycles. It therefore leaves within max(17, 21 + 1) = 22 cycles. The round trip
+of a credit at full rate is the 17-cycle depth plus the registered return to
+``req_ready``, below 22, so the credits never throttle a stream of hits. With
+more than 22 credits a back-pressure episode leaves more than 21 results ahead
+of later hits, and the bound is lost for as long as the stream lasts.
+
+Replay credits, 128 in all, one for each replay-queue entry:
+
+- A new request takes one at admission.
+- It comes back at cycle 5 unless the request is pushed. A queued request
+  keeps it until it leaves the queue.
+- Replay holes take none, because a reissue never pushes.
+
+So every push finds a free entry, and the queue never overflows.
+``req_ready`` is low while either pool is empty.
+
+Replay holes
+~~~~~~~~~~~~
+
+Only the head reissues, and the walker works only for the head. A replay hole
+carries nothing from admission. At cycle 5 it takes whatever request is at the
+head of the queue then.
+
+- Admission makes replay holes back to back while the walker is idle, up to
+  one for each queued request, counting the holes between admission and
+  translation. While a walk is in progress it makes none.
+- When a reissue starts a walk, the holes already on their way behind it pass
+  through empty, up to four of them.
+- A reissue never pushes. Whatever its outcome, the head either leaves the
+  queue or stays at the head.
+- Any reissue miss of the head starts a walk when none is in progress and no
+  invalidate is pending, not only its first miss. This covers an invalidate
+  that clears the brick between its last write and the head's reissue.
+- Every replay hole that gives no result returns its result credit at
+  translation.
+
+Because no other walk starts before the head reissues, every head makes
+progress, and the queue drains.
+
+Walker
+~~~~~~
+
+Before a walk, the head's volume is checked against its descriptor at cycle 5
+of the reissue. A head whose volume is not usable completes as quiet NaN and
+leaves the queue, with no walk and no memory request. Otherwise a miss starts
+a walk, which goes through these steps:
+
+#. The victim is the first invalid entry, else the next entry in round-robin
+   order. It is never a pending entry, and it turns pending with the new tag
+   on the edge at which the walk starts.
+#. The directory entry's address is computed as in the interface
+   specification (section Directory), over a few cycles.
+#. The walk cache is looked up. On a walk-cache miss the walker requests the
+   directory line (one beat), fills the cache line and takes the entry from it.
+#. An entry with PRESENT 0 turns the translation entry empty, with no brick
+   fetch.
+#. Otherwise the walker requests the brick (64 beats). Beat i goes into the
+   write register of bank i mod 8. Once the eight beats of word w are in, the
+   walker asks for one fill hole, which writes word w of the slot in all eight
+   banks at cycle 6.
+#. The entry turns valid with the eighth write, the walk ends, and the
+   walker is idle again, so the head reissues.
+
+A brick therefore costs 8 pool cycles rather than 64.
+
+Each bank has one write register. After the eighth beat of a word,
+``fill_ready`` stays low until that word's fill hole is at cycle 6, to avoid
+overwriting a beat that has not reached the bank.
+
+The victim's entry turns pending at least 17 cycles (one pipeline depth) before
+the first pool write to its slot. The walker holds the first fill hole until
+then, so reads that hit the old brick have left the pool.
+
+The walker has one memory request outstanding at a time. ``tex_mem_port`` holds
+``mem_valid`` and ``mem_data`` until ``mem_ready``, counts the beats still
+owed, and keeps ``fill_ready`` low while none is owed. Its request register and
+owed-beat count are cleared only when both resets are asserted (see Resets).
+
+Invalidate
+~~~~~~~~~~
+
+A write of 1 to CONTROL.INVALIDATE sets invalidate pending.
+
+- The walker finishes a walk in progress. While the invalidate is pending no
+  walk starts, and a reissue that misses stays at the head.
+- Once the walker is idle, every translation entry and every walk-cache valid
+  bit is cleared in one cycle. CONTROL.INVALIDATE reads 1 until that cycle.
+- The head then reissues, misses and walks again.
+
+An invalidate does not touch the pool. A slot is rewritten only after the
+17-cycle wait of a new walk, so reads already past cycle 5 finish on the old
+brick.
+
+Software changes a descriptor only while its volume has no request in flight,
+then invalidates and polls. If it does not, results for that volume may be
+wrong, but every request still returns exactly one result, because every walk
+ends once memory has returned its beats.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 20 32
+
+   * - Function
+     - Macro
+     - Count
+     - Words x bits
+     - Organization
+   * - Brick pool
+     - ``fakeram_256x128``
+     - 8
+     - 256 x 128
+     - bank = voxel parity (x, y, z), 32 slots x 8 words
+   * - Walk-cache data
+     - ``fakeram_256x128``
+     - 1
+     - 256 x 128
+     - 256 lines x 4 directory entries
+   * - Walk-cache tags
+     - ``fakeram7_256x32``
+     - 1
+     - 256 x 32
+     - one 28-bit tag per line
+   * - Replay queue
+     - ``fakeram7_128x64``
+     - 2
+     - 128 x 64
+     - side by side, 128-bit entries
+
+Pool. A bank word holds eight FP16 voxels of one parity class (the layout is
+in the interface specification, section Pool layout). The eight corners of a
+sample read one word from each bank. The lane select (8 to 1 of 16 bits) sits
+in the channel beside each bank, so 8 x 16 = 128 bits travel to the crossbar
+rather than 1,024, and the crossbar only permutes the eight corners by the
+parity of the local offset.
+
+Walk cache. It is direct mapped with 256 lines of 16 bytes. A directory
+entry's byte address gives the line index (bits 11:4) and the tag (bits 39:12,
+28 bits), and bits 3:2 select the entry within the line. The 256 valid bits
+are flops, so a reset or an invalidate clears them in one cycle.
+
+Replay queue. The macros are single-port. Translation handles one slot a cycle,
+so a cycle brings at most one push or one pop, never both. Pushes pass through
+a small flop buffer, and the head and the entry behind it are prefetched into
+registers, so that pops can follow back to back.
+
+Every macro sits behind a wrapper (``tex_sram_256x128``, ``tex_sram_256x32``,
+``tex_sram_128x64``, ports ``clk``, ``chip_enable``, ``write_enable``,
+``address``, ``write_data``, ``read_data``). Read data comes the cycle after
+the access, and the RTL uses it only in that cycle.
+
+The kit's timing models have one typical corner, with a clock-to-output of
+218 ps and setup and hold of 50 ps, so every SRAM timing figure in this plan is
+an estimate.
+
+The PDK's model of ``fakeram7_128x64`` is an empty black box. Its models of
+the other two start with every word unknown, OR each write into the old word
+and drive unknown read data while the chip enable is low, so the first fill of
+a slot would read back wrong data. We therefore write our own simulation
+models of all three macros, under the macro names. In them a write replaces
+the word, a read returns the old word, and read data holds while the chip
+enable is low. They serve simulation only, and synthesis sees the macros as
+black boxes.
+
+Clock gating
+------------
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``tex_clock_gate``. They
+gate data registers only:
+
+- each pipeline stage's data, enabled by the incoming valid bit,
+- each translation entry's tag, on its update,
+- each descriptor, on its write,
+- each result-buffer entry and each replay push-buffer entry, on its write.
+
+Valid bits, state machines, credit and event counters, and every other flop
+whose reset matters run on the free-running clock. A gated register holds data
+only, or takes its reset through the gate. The wrapper opens the gate while its
+domain is in reset, because a synchronous reset cannot reach a flop behind a
+closed gate (the descriptors clear to 0 this way). The gate's test enable is
+``scan_en``, so every gate is open in shift mode.
+
+Scan
+----
+
+The slice has full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``
+and ``scan_en`` on the west edge). The SRAM macros are not in the chains.
+
+- Chains are stitched by location after placement, to keep chain wires and
+  hold buffers short.
+- Each chain stays in one clock domain, so no shift path crosses between
+  ``clk`` and ``axi_clk``.
+- Chain lengths are balanced within each domain. The ``axi_clk`` domain holds
+  only the AXI4-Lite handshake registers, far fewer flops than a ``clk``
+  chain, so 16 equal chains cannot be built. We plan one ``axi_clk`` chain and
+  fifteen ``clk`` chains, and set the split from the flop counts after
+  synthesis.
+
+In shift mode both clocks run at 10 ns (100 MHz) and ``scan_en`` is held at 1
+by case analysis. In functional mode it is held at 0.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 943 ps (1.06 GHz)
+     - chip clock controller
+   * - ``axi_clk``
+     - 1,886 ps (530 MHz)
+     - chip clock controller, ``clk`` divided by two
+
+530 MHz rounds to 1,887 ps, but we use 2 x 943 = 1,886 ps, the period that
+the divider gives. Each rising edge of ``axi_clk`` coincides with a rising
+edge of ``clk``, on every second ``clk`` edge. In the SDC both clocks are
+created on their ports with a common origin, so every path between them is
+timed as a synchronous path, with one ``clk`` period (943 ps) in either
+direction. There is no asynchronous clock and no asynchronous input, so the
+design has no synchronizer.
+
+The clock pins enter on the west edge at mid-height, and the tree root sits
+near the inside corner. The SRAM clock pins are taken from the tree ahead of
+the register leaves. The macros, clocked about 40 ps early at SS, meet their
+50 ps hold without delay cells and gain read time. Clock nets are held to
+100 ps slew at every corner and mode, in A0 and B0. The tree is built to meet
+this at SS, and the slew is measured at every pin of the tree on the final
+layout.
+
+Register access crossing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the AXI4-Lite channel handshakes live in the ``axi_clk`` domain. The
+descriptors, CONTROL, STATUS, INFO and the counters live in the ``clk`` domain.
+
+- An accepted access crosses as a level held for exactly one ``axi_clk``
+  cycle, which the core sees at two of its edges.
+- The core acts on it once, at the first edge, by comparing the level with its
+  value one ``clk`` cycle earlier. The previous-value register has no reset and
+  follows the level through a reset, so a level still high when the reset ends
+  is not taken again.
+- The core's response registers are stable at the ``axi_clk`` edge that ends
+  the level.
+
+No state spans the two resets, so a reset of either side alone cannot make
+the other side see an access that did not happen. A toggle crossing would,
+because its two halves sit under different resets.
+
+Clock port skew
+~~~~~~~~~~~~~~~
+
+Static timing takes the two clock ports as aligned. A chip that delivers
+``axi_clk`` late moves every ``axi_clk`` capture later and can break hold on
+paths from ``clk`` to ``axi_clk``, and early arrival does the same the other
+way.
+
+- As a chip integration requirement, the skew between the ``clk`` and
+  ``axi_clk`` ports is at most 20 ps at every corner.
+- The SDC adds 20 ps to the setup and the hold uncertainty of every path
+  between the two clocks, on top of the specification's values.
+
+.. list-table:: Uncertainty of paths between ``clk`` and ``axi_clk``
+   :header-rows: 1
+
+   * - Check
+     - Specification
+     - Added
+     - Total
+   * - setup
+     - 28 ps
+     - 20 ps
+     - 48 ps
+   * - hold, A0
+     - 5 ps
+     - 20 ps
+     - 25 ps
+   * - hold, B0
+     - 10 ps
+     - 20 ps
+     - 30 ps
+
+Resets
+------
+
+Both resets are synchronous, because no ASAP7 scan flop has an asynchronous
+reset. Each is registered at its port and fanned out through a pipelined tree
+of a branch and a leaf register stage (``tex_reset_tree``). Every leaf asserts
+and releases three edges of its own clock after the port, all in one cycle.
+
+- ``rst_n`` alone resets all slice state in the ``clk`` domain, that is the
+  pipeline valid bits, credits, translation entries, replay queue, walker,
+  walk-cache valid bits, descriptors, CONTROL and the counters. It does not
+  clear the memory request register or the owed-beat count. The AXI4-Lite
+  slave holds ``axil_awready`` and ``axil_arready`` low while the core is in
+  reset.
+- ``axi_rst_n`` alone resets only the AXI4-Lite handshakes. Core traffic goes
+  on, and an access in flight is dropped.
+- Both together reset everything, the memory request register and owed-beat
+  count included.
+
+The port behaviour during and after each reset, and the minimum lengths, are
+in the interface specification (section Resets). The lengths follow from the
+trees. Each reset must stay asserted at the port until every leaf has done its
+work, so that the ports show the reset state by the time it is released.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ``rst_n`` (``clk`` cycles)
+     - ``axi_rst_n`` (``axi_clk`` cycles)
+   * - port register, branch and leaf
+     - 3
+     - 3
+   * - leaves asserted for one full ``axi_clk`` cycle
+     - 2
+     -
+   * - one leaf edge to clear the handshake registers
+     -
+     - 1
+   * - margin
+     - 3
+     - 0
+   * - minimum
+     - 8
+     - 4 (8 ``clk`` cycles)
+
+One full ``axi_clk`` cycle at the ``clk`` leaves clears the pipeline valid
+bits at the first leaf edge, lets the AXI4-Lite slave see the core reset at an
+``axi_clk`` edge and close its address channels, and outlasts any access level
+already held. The ``axi_clk`` tree needs no margin, since its handshake
+registers clear in one edge and its 4 cycles already span 8 ``clk`` cycles.
+
+Both resets together need 8 ``clk`` cycles of common assertion. The
+``axi_clk`` leaves trail their port by up to 6 ``clk`` cycles and the ``clk``
+leaves by 3, so 8 cycles together at the ports give at least 5 ``clk`` cycles
+in which both sets of leaves are asserted.
+
+Memory side
+~~~~~~~~~~~
+
+Fill beats carry no ID, so the slice and the memory path must agree on the
+beats still owed across every reset. The slice keeps its memory request
+register and owed-beat count under either reset alone, and clears them when
+both are asserted. Under ``rst_n`` alone it completes the pending request and
+discards the owed beats before it issues a new one.
+
+Chip integration requirement:
+
+- The memory path drops this slice's outstanding request, and the beats that
+  it still owes, exactly when ``rst_n`` and ``axi_rst_n`` are both asserted,
+  and keeps both under either reset alone.
+- While both are asserted it accepts no request from this slice and sends it
+  no beat.
+- Two resets that overlap at all overlap for at least the 8 ``clk`` cycles
+  given for both together, so that the slice's two trees see them together
+  too.
+
+Floorplan
+---------
+
+The outline is an L. We take a bounding square of side S with its origin at
+the southwest corner and give its northeast quarter to the ray-march unit. The
+notch carries no rows, cells, wires or power grid. If OpenROAD carries a
+polygon die through placement, routing and the sign-off checks, the die is the
+L itself. Otherwise it is the square with the notch blocked on every layer, and
+the hand-off LEF describes the L.
+
+Area. The macro sizes come from the kit's LEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (µm)
+     - Count
+     - Area (µm²)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 9
+     - 9 x 1,404.48 = 12,640.32
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 1
+     - 351.12
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - 2
+     - 2 x 361.15 = 722.30
+   * - total
+     -
+     - 12
+     - 13,713.74
+
+With about 8,000 µm² of standard cells (50,000 cells at about 0.16 µm² each,
+an estimate until the first synthesis), cells and macros take 21,714 µm². At
+52% utilization the L needs 21,714 / 0.52 = 41,758 µm². The L is three
+quarters of the square, so S = sqrt(4 x 41,758 / 3) = 236.0 µm.
+
+- First trial: S = 236 µm, legs 118 µm wide, L area 0.75 x 236² =
+  41,772 µm², utilization 21,714 / 41,772 = 52.0%.
+- Cells alone fill 8,000 / (41,772 - 13,714) = 28.5% of the area left by the
+  macros. The rest is kept for the bank channels, the gather wiring at the
+  inside corner and repair buffers.
+- The outline is set at RTL freeze from the synthesized cell area at the same
+  52%.
+
+The drawing shows the outline with the main blocks (not to scale). The west
+edge also carries AXI4-Lite, clocks, resets and scan.
+
+::
+
+   236 +-------------------+
+       | banks 4 to 7      |
+       |                   |        ray-march unit
+   152 |...................|        (notch)
+       | filter, res buf   |<- res
+   118 |     crossbar, TLB +-------- req --------+
+       | replay            | <- address unit     |
+    84 | walker            |.....................|
+       | walk cache        | banks 0 to 3        |
+       |                   |                     |
+     0 +---- mem, fill ----+---------------------+
+       0                  118                   236
+
+Placement:
+
+- Banks 0 to 3 stand along the south edge of the east leg, and banks 4 to 7
+  along the north edge of the west leg. Each group forms two facing pairs.
+  A pair is 16.72 + 20 + 16.72 = 53.44 µm wide, so two pairs take 106.88 µm of
+  the 118 µm leg and leave 11.1 µm for halos and the gap between the pairs.
+- The 20 µm channel of each pair holds the lane select and the write
+  registers of its two banks, with the write-data fan-out.
+- The banks are 84 µm tall, which leaves a 34 µm band between each group and
+  the notch.
+- The request pins lie on the horizontal notch edge, east of the inside
+  corner. The address unit runs west along the band above banks 0 to 3 to the
+  translation buffer at the inside corner.
+- The crossbar, the converters and the first lerp level sit at the inside
+  corner. The rest of the filter and the result buffer sit in the band below
+  banks 4 to 7, toward the inside corner. The result pins lie on the vertical
+  notch edge within that band, just north of the corner, because the banks
+  leave no room beside them.
+- The replay macros sit beside the translation buffer. The walker, the
+  walk-cache macros and the memory and fill pins sit in the south of the
+  corner quadrant. The 128-bit fill bus is broadcast to the four bank
+  channels, where each bank's write register takes its own beat.
+- AXI4-Lite, the descriptor registers, clocks, resets and scan sit on the west
+  edge.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length
+     - Mean pitch
+   * - west
+     - AXI4-Lite (112), clocks and resets (4), scan (33)
+     - 149
+     - 236 µm
+     - 1.6 µm
+   * - south, corner quadrant
+     - memory request (66), fill (130)
+     - 196
+     - 118 µm
+     - 0.60 µm
+   * - horizontal notch edge
+     - request (130)
+     - 130
+     - 118 µm
+     - 0.91 µm
+   * - vertical notch edge, 34 µm band
+     - result (50)
+     - 50
+     - 34 µm
+     - 0.68 µm
+
+Every pitch is many routing tracks wide (0.048 µm on M4 and M5).
+
+Macros are placed in R0 or MY only. Their signal pins are on M4 along the
+macro's west edge, and a rotation would turn them across the horizontal M4
+direction. MY puts the pins of the left macro of a pair on its east edge,
+facing the channel. The macros' power pins are horizontal M4 stripes across
+the whole macro. Signals route on M2 to M7, with M1 left to the cells. M8 and
+M9 carry power only.
+
+The gather is the expected congestion point. From each bank channel 16 bits
+run to the crossbar at the inside corner, 128 bits in all, while the fill bus
+and the request record cross the same corner in the other direction.
+
+Power grid
+----------
+
+- M1 and M2 rails follow every cell row.
+- M5 and M6 straps cover the core and join the rails.
+- M8 and M9 straps are fed at the chip's bump sites on a 40 µm pitch, one
+  strap pair per bump row and column. About 41,772 / 40² = 26 sites fall
+  inside the L.
+- The macros' M4 power pins join the grid through M5 and M6 straps of their
+  own over each macro.
+- The notch carries no grid.
+
+Static IR drop is limited to 3% per rail, counted separately for VDD and VSS,
+which is 21 mV at the nominal 0.7 V. The macro power is estimated at 3 mW per
+256x128 macro and 1 mW for each smaller one, 9 x 3 + 3 x 1 = 30 mW (about
+43 mA at 0.7 V). The cell power comes from the workload run's activity. The
+banks are the densest loads. Each is 84 µm tall, so it spans at least two bump
+rows.
+
+In a hierarchy the drop limit is shared between the levels, since their drops
+add. The slice is one level and takes the whole 3% from the bump sites to the
+cell and macro pins. If the chip later places its own grid between the bumps
+and the slice's M8 and M9 straps, the 3% is split between the two levels.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Item
+     - Target
+     - Plan
+   * - Clock
+     - 943 ps at SS, 5% OCV, 28 ps setup uncertainty
+     - loop about 600 ps of logic, 600 x 1.05 + 28 = 658 ps, which leaves
+       285 ps for the tag fan-out wires
+   * - Hit latency
+     - at most 22 cycles
+     - 17 cycles, 22 result credits, bound max(17, 21 + 1) = 22
+   * - Throughput
+     - one sample per cycle on hits
+     - no stalls after admission. A brick filled costs 8 pool cycles, so at
+       one brick per 256 hits the rate is 256 / (256 + 8) = 0.97 sample per
+       cycle, against 256 / (256 + 64) = 0.80 with one hole per beat
+   * - Cells
+     - about 50,000 placed
+     - ``TB_ENTRIES`` set after the first synthesis, about 8,000 µm²
+   * - Hold buffers
+     - 6% of cell area, 8% after the ECO
+     - 480 µm² at 8,000 µm², then 640 µm². Early SRAM clocks and chains
+       stitched by location keep the count down
+   * - SLVT
+     - at most 28% of cells
+     - 14,000 of 50,000. LVT base, SLVT only where repair needs it
+   * - IR drop
+     - 3% per rail
+     - 21 mV at 0.7 V, M8 and M9 mesh fed at every bump site
+
+Timing inside the cycle, at SS with 5% derate and 28 ps uncertainty:
+
+- Loop (cycle 5). 943 - 28 = 915 ps. About 600 ps of logic (compare, AND
+  tree, slot encode, outcome and queue control), 630 ps derated, leaves
+  285 ps for wire.
+- Pool address (cycle 6). The SRAM clock is 40 ps early and its setup is
+  50 ps, so 943 - 28 - 40 - 50 = 825 ps from register 5 to the SRAM pins.
+- Pool read (cycle 7). 943 + 40 - 218 - 28 = 737 ps for the lane select and
+  the capture flop's setup.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered on the slice side. The external delay is taken from
+the port's clock period, and 28 ps of uncertainty from the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External
+     - Inside the slice
+   * - ``req_*``, ``res_*``
+     - ``clk``, 943 ps
+     - 330 ps (the neighbour abuts)
+     - 943 - 330 - 28 = 585 ps
+   * - ``mem_*``, ``fill_*``
+     - ``clk``, 943 ps
+     - 470 ps
+     - 943 - 470 - 28 = 445 ps
+   * - ``axil_*``, ``axi_rst_n``
+     - ``axi_clk``, 1,886 ps
+     - 1,000 ps
+     - 1,886 - 1,000 - 28 = 858 ps
+   * - ``rst_n``, ``scan_*``
+     - ``clk``, 943 ps
+     - 470 ps
+     - 445 ps
+
+The fill bus is the longest of these paths, from the south edge to the bank
+channels in both legs.
+
+Revision B0
+~~~~~~~~~~~
+
+B0 is an ECO on the routed A0 database. It raises the hold uncertainty to
+10 ps and lowers the signal slew limit from 180 ps to 130 ps. Clock nets stay
+at 100 ps throughout.
+
+- At most 2% of instances may be added, resized, Vt-swapped or moved, about
+  1,000 of 50,000.
+- The clock tree, the SRAM placement and the function are frozen.
+- Setup at SS stays at zero WNS in every mode, and the ECO netlist must prove
+  equivalent to the frozen RTL.
+
+The instance cap binds first. B0 may add 2% of cell area in hold buffers
+(160 µm², about 2,700 ``HB1xp67`` cells of 0.058 µm²), but only about 1,000
+changed instances. A0 is routed so that B0's fixes stay inside that count, and
+every A0 run measures it.
+
+The SRAM inputs are the tightest case. An SRAM clock 40 ps early at SS is only
+about 24 ps early at FF, while the macro's 50 ps hold does not scale. We
+estimate about 6 ps of hold slack at the macro inputs at FF with 5 ps of
+uncertainty, so about 1 ps with B0's 10 ps, and the tree cannot move in B0.
+The 12 macros have 8 x 138 + 138 + 42 + 2 x 73 = 1,430 address, data and
+control inputs, more than the whole instance cap, so a shortfall there cannot
+be repaired pin by pin in B0. Every A0 run therefore reports the hold slack at
+the macro inputs at FF with 10 ps of uncertainty, and the count of B0 fixes.
+
+Verification
+------------
+
+The self-checking testbench is written from the interface specification
+against the reference model. Its runs are listed below. None has been run yet,
+and their results go into the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bench run
+     - Covers
+   * - workload
+     - sustained hits after a warm-up, with back-pressure episodes. Measures
+       samples per cycle and every hit's latency, and gives the activity for
+       power
+   * - misses
+     - more than 32 distinct bricks with evictions, repeated bricks, walk-cache
+       hits and misses, slots filled twice, 8 pool cycles per brick
+   * - empty_disabled
+     - empty bricks, a disabled volume, a size of 0, a volume disabled with
+       misses queued
+   * - edges_special
+     - coordinates at 0.0, 1.0, -0.0, negative, above 1, infinite, NaN and
+       subnormal, sizes with (size - 1) a multiple of 7, FP16 infinite and
+       NaN voxels with zero and nonzero weight
+   * - replay_full
+     - more than 128 misses to distinct bricks, so the replay queue fills
+   * - backpressure
+     - ``res_ready`` low through a walk and its reissues, hits admitted during
+       the walk, every tag returned once
+   * - resets
+     - ``rst_n`` alone and both resets at the minimum length, from a random
+       start state, in mid-traffic, during brick and directory-line fills and
+       while ``mem_valid`` waits, and a request in the first cycle after
+   * - resets_axi
+     - ``axi_rst_n`` alone and both resets in every cycle of an AXI4-Lite
+       write and read, counters and descriptors checked afterwards
+   * - review_cases
+     - the sequences of the design review, that is reissue holes back to back,
+       invalidate between a brick's last write and the head's reissue,
+       INVALIDATE polling, walk-cache hits after reset and invalidate
