@@ -501,10 +501,14 @@ only the AXI4-Lite handshakes. Both together reset everything.
      - 8 ``clk`` cycles of overlap
      - all of the above, ``mem_valid`` and ``fill_ready`` low
 
-A request can be accepted in the first cycle after ``rst_n`` rises once
-CONTROL.ENABLE has been written, which the reset clears. An AXI4-Lite access
-can start in the first ``axi_clk`` cycle after its reset rises, and after
-``rst_n`` rises its address channels open within four ``axi_clk`` cycles.
+After ``rst_n`` rises, ``req_ready`` stays low until CONTROL.ENABLE is written
+with 1, since the reset clears it. After either reset rises, the AXI4-Lite
+address channels open within four ``axi_clk`` cycles, the latency of the reset
+tree, and an access offered in the first cycle after a reset waits for them
+and is then served normally. The ready signals are registered, so at the first
+``axi_clk`` edge of a reset ``axil_awready`` or ``axil_arready`` can still be
+high for that one edge. An access accepted there completes under the rule in
+the next section.
 
 Where requests meet
 -------------------
