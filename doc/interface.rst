@@ -114,7 +114,8 @@ Request and result
    * - 47:32
      - tag of the request
 
-Every accepted request returns exactly one result. Results of requests that
+Every accepted request returns exactly one result, unless a core reset comes
+first: ``rst_n`` drops every request accepted before it, with no result. Results of requests that
 hit at translation leave in request order. A request that misses returns
 later, out of order, so the ray-march unit matches results by tag. Tags are not
 interpreted, and two requests may carry the same tag. While ``res_ready`` is
