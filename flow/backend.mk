@@ -1,0 +1,104 @@
+# BACK-END SETTINGS
+HOLD_MARGIN_PS ?= 5
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+CHECK_REPORTS := $(FLOW_BUILD)/checks
+BACKEND_COMMON := $(SCRIPTS)/corners.tcl $(SCRIPTS)/checks.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/layer_rc.tcl \
+  sdc/func.sdc /opt/signoff/sdc.tcl
+
+export HOLD_MARGIN_PS FLOW_HOME PYTHON_EXE
+
+.PHONY: cts grt route gds backend backend-checks netlist-sim scan-sim
+
+cts: $(FLOW_BUILD)/cts.odb
+grt: $(FLOW_BUILD)/grt.odb
+route: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
+backend: gds backend-checks netlist-sim scan-sim
+
+# CLOCK TREE AND TIMING REPAIR
+$(FLOW_BUILD)/cts.stamp: FORCE
+	$(call content_stamp,$(FLOW_BUILD)/place.odb $(SCRIPTS)/cts.tcl $(BACKEND_COMMON),$(HOLD_MARGIN_PS))
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
+	$(call timed,$(RUN_OPENROAD) $(SCRIPTS)/cts.tcl -log $(LOGS)/cts.log > /dev/null)
+
+# GLOBAL ROUTE
+# The congestion map is drawn even when the overflow check fails, and the failure is kept.
+$(FLOW_BUILD)/grt.stamp: FORCE
+	$(call content_stamp,$(FLOW_BUILD)/cts.odb $(SCRIPTS)/grt.tcl $(BACKEND_COMMON),)
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.stamp
+	@rm -f $(FLOW_BUILD)/grt.failed
+	$(call timed,$(RUN_OPENROAD) $(SCRIPTS)/grt.tcl -log $(LOGS)/grt.log > /dev/null || touch $(FLOW_BUILD)/grt.failed)
+	$(OPENROAD) -no_init -no_splash -exit -python $(SCRIPTS)/congestion_map.py \
+	  --odb $(FLOW_BUILD)/grt.odb --png $(FLOW_BUILD)/grt_congestion.png --scale 2 > $(LOGS)/grt_image.log 2>&1
+	@if [ -e $(FLOW_BUILD)/grt.failed ]; then echo "global route failed, see $(LOGS)/grt.log"; exit 1; fi
+
+# DETAILED ROUTE
+$(FLOW_BUILD)/route.stamp: FORCE
+	$(call content_stamp,$(FLOW_BUILD)/grt.odb $(SCRIPTS)/drt.tcl $(BACKEND_COMMON),)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.stamp
+	$(call timed,$(RUN_OPENROAD) $(SCRIPTS)/drt.tcl -log $(LOGS)/drt.log > /dev/null)
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
+
+# STREAM AND PICTURE
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(SCRIPTS)/gds.tcl
+	$(call timed,tclsh $(SCRIPTS)/gds.tcl > $(LOGS)/gds.log 2>&1)
+
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.def $(SCRIPTS)/layout_image.py
+	klayout -zz -r $(SCRIPTS)/layout_image.py -rd def=$(FLOW_BUILD)/final.def -rd png=$@ \
+	  -rd platform=$(PLATFORM_DIR) > $(LOGS)/final_image.log 2>&1
+
+# SIGN-OFF SCRIPTS OF THE PROJECT
+# Clock-pin slew at every corner and mode, the cell mix, the starting utilization over the L, and the
+# margin left for the B0 ECO. Each writes its report under checks/ and fails on a missed target.
+CLOCK_SLEW_LIMIT_PS ?= 100
+HOLD_BUFFER_LIMIT_PCT ?= 6
+SLVT_LIMIT_PCT ?= 28
+START_UTILIZATION_LIMIT_PCT ?= 52
+B0_HOLD_UNCERTAINTY_PS ?= 10
+B0_SLEW_LIMIT_PS ?= 130
+B0_TOUCH_LIMIT_PCT ?= 2
+CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+backend-checks: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/floorplan.odb
+	@mkdir -p $(CHECK_REPORTS)
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DB=$(FLOW_BUILD)/final.odb \
+	    CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) CHECK_REPORT=$(CHECK_REPORTS)/clock_tree_$${mode}_$$corner.txt \
+	      $(CHECK_OPENROAD) flow/checks/clock_tree.tcl > $(CHECK_REPORTS)/clock_tree_$${mode}_$$corner.log 2>&1 \
+	      && echo "PASS clock tree $$mode $$corner" || { echo "FAIL clock tree $$mode $$corner"; status=1; }; \
+	  done; \
+	done; \
+	CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_REPORT=$(CHECK_REPORTS)/cell_mix.txt \
+	HOLD_BUFFER_LIMIT_PCT=$(HOLD_BUFFER_LIMIT_PCT) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	  $(CHECK_OPENROAD) flow/checks/cell_mix.tcl > $(CHECK_REPORTS)/cell_mix.log 2>&1 \
+	  && echo "PASS cell mix" || { echo "FAIL cell mix"; status=1; }; \
+	CHECK_DB=$(FLOW_BUILD)/floorplan.odb CHECK_REPORT=$(CHECK_REPORTS)/utilization.txt \
+	START_UTILIZATION_LIMIT_PCT=$(START_UTILIZATION_LIMIT_PCT) \
+	  $(CHECK_OPENROAD) flow/checks/utilization.tcl > $(CHECK_REPORTS)/utilization.log 2>&1 \
+	  && echo "PASS starting utilization" || { echo "FAIL starting utilization"; status=1; }; \
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_REPORT=$(CHECK_REPORTS)/b0_margin_$$mode.txt \
+	  CHECK_TOUCH_LIST=$(CHECK_REPORTS)/b0_touch_$$mode.txt \
+	  B0_HOLD_UNCERTAINTY_PS=$(B0_HOLD_UNCERTAINTY_PS) B0_SLEW_LIMIT_PS=$(B0_SLEW_LIMIT_PS) \
+	    $(CHECK_OPENROAD) flow/checks/b0_margin.tcl > $(CHECK_REPORTS)/b0_margin_$$mode.log 2>&1 \
+	    || { echo "FAIL B0 margin $$mode"; status=1; }; \
+	done; \
+	$(PYTHON) flow/checks/b0_count.py --limit-pct $(B0_TOUCH_LIMIT_PCT) \
+	  $(CHECK_REPORTS)/b0_touch_func.txt $(CHECK_REPORTS)/b0_touch_shift.txt \
+	  && echo "PASS B0 margin" || { echo "FAIL B0 margin"; status=1; }; \
+	exit $$status
+
+# NETLIST SIMULATIONS
+netlist-sim: $(FLOW_BUILD)/final.v
+	$(PYTHON) flow/checks/netlist_sim.py reset --netlist $< --work $(FLOW_BUILD)/sim
+
+scan-sim: $(FLOW_BUILD)/final.v
+	$(PYTHON) flow/checks/netlist_sim.py scan --netlist $< --work $(FLOW_BUILD)/sim \
+	  --chains $(FLOW_BUILD)/reports/scan_chains.txt

@@ -1,0 +1,65 @@
+set scripts [file dirname [info script]]
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+source $scripts/libraries.tcl
+source $scripts/checks.tcl
+read_db $build/global_place.odb
+source $scripts/layer_rc.tcl
+
+# CONSTRAINTS
+set ::scan_en_free 1
+read_constraints sdc/func.sdc
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# TIE CELLS
+# Synthesis leaves one tie cell for every constant, and repair does not buffer constant nets, so each
+# constant pin gets a tie cell of its own beside it.
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+
+# ELECTRICAL REPAIR
+# A fanout limit makes repair build a tree for scan_en and the resets, where it would otherwise
+# string one chain of slew buffers across the block.
+set_max_fanout 24 [current_design]
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+global_connect
+
+# DETAILED PLACEMENT
+# The detailed placer takes a partial blockage for a full one, so the channel blockages go once
+# global placement has spread the cells.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS
+check_macros
+check_supplies
+estimate_parasitics -placement
+check_constraints $reports/place_check_setup.txt
+
+# REPORTS
+# The figures are for functional mode, so scan_en is held at 0 for them.
+set_case_analysis 0 [get_ports scan_en]
+file delete $reports/place_timing.txt $reports/place_area.txt
+foreach command {
+  report_wns
+  report_tns
+  {report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout}}
+  {report_check_types -max_slew -max_capacitance -violators}
+} {
+  tee -append -file $reports/place_timing.txt $command
+}
+foreach command {report_design_area report_cell_usage} {
+  tee -append -file $reports/place_area.txt $command
+}
+
+write_db $build/place.odb
+write_def $build/place.def
