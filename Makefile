@@ -117,3 +117,4 @@ build/docs/%.html: doc/%.rst
 	$(DOCS_PYTHON) -m docutils --halt=warning $< $@
 
 FORCE:
+include flow/backend.mk

@@ -17,7 +17,7 @@ gds: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 backend: gds backend-checks netlist-sim scan-sim
 
 # CLOCK TREE AND TIMING REPAIR
-$(FLOW_BUILD)/cts.stamp: FORCE
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.odb FORCE
 	$(call content_stamp,$(FLOW_BUILD)/place.odb $(SCRIPTS)/cts.tcl $(BACKEND_COMMON),$(HOLD_MARGIN_PS))
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
@@ -25,7 +25,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
 
 # GLOBAL ROUTE
 # The congestion map is drawn even when the overflow check fails, and the failure is kept.
-$(FLOW_BUILD)/grt.stamp: FORCE
+$(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/cts.odb FORCE
 	$(call content_stamp,$(FLOW_BUILD)/cts.odb $(SCRIPTS)/grt.tcl $(BACKEND_COMMON),)
 
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.stamp
@@ -36,7 +36,7 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.stamp
 	@if [ -e $(FLOW_BUILD)/grt.failed ]; then echo "global route failed, see $(LOGS)/grt.log"; exit 1; fi
 
 # DETAILED ROUTE
-$(FLOW_BUILD)/route.stamp: FORCE
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/grt.odb FORCE
 	$(call content_stamp,$(FLOW_BUILD)/grt.odb $(SCRIPTS)/drt.tcl $(BACKEND_COMMON),)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.stamp

@@ -55,10 +55,14 @@ foreach macro $macros {
 
 # HOLD ENDPOINTS
 # Each endpoint short of hold takes one delay cell in the ECO.
-set endpoints [concat [all_registers -data_pins] [get_pins -of_objects $macros -filter "direction==input"]]
+# The macros are registers too, so their inputs are taken once.
+set endpoints {}
+foreach pin [concat [all_registers -data_pins] [get_pins -of_objects $macros -filter "direction==input"]] {
+  dict set endpoints [get_full_name $pin] $pin
+}
 set short 0
 set hold_worst inf
-foreach pin $endpoints {
+foreach pin [dict values $endpoints] {
   if {[get_property $pin is_clock]} continue
   set slack [get_property $pin slack_min]
   if {$slack eq "" || $slack == inf} continue
@@ -83,10 +87,10 @@ foreach net [sta::find_all_clk_nets] {
   dict set clock_nets [$net getName] 1
 }
 set slow_nets 0
-foreach net [get_nets *] {
-  set name [get_full_name $net]
-  if {[dict exists $clock_nets $name]} continue
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[dict exists $clock_nets $name] || [$net getSigType] in {POWER GROUND}} continue
+  foreach pin [get_pins -of_objects [sta::find_net $name] -filter "direction==input"] {
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $slew_limit_ps} {
       dict set touched "slew $name" 1

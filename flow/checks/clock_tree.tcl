@@ -23,14 +23,15 @@ report_worst_slack -max > /dev/null
 # CLOCK TREE PINS
 # Every pin on a net of the clock network: buffer and gate inputs and outputs, and the register and
 # macro clock pins at the leaves.
-set clock_nets {}
-foreach net [sta::find_all_clk_nets] {
-  lappend clock_nets [$net getName]
-}
+# Nets are found by name through sta::find_net, since get_nets takes escaped brackets for a pattern.
+set clock_nets [sta::find_all_clk_nets]
 if {![llength $clock_nets]} {
   error "no clock network found in $database"
 }
-set pins [get_pins -of_objects [get_nets $clock_nets]]
+set pins {}
+foreach net $clock_nets {
+  lappend pins {*}[get_pins -of_objects [sta::find_net [$net getName]]]
+}
 
 set report [open $report_file w]
 puts $report "mode $mode, corner $corner, limit $limit_ps ps, [llength $clock_nets] clock nets, [llength $pins] pins"
@@ -56,17 +57,25 @@ foreach pin $pins {
 }
 
 # SKEW AND INSERTION
+# In shift mode OpenSTA passes no edge through a clock gate whose test enable is held at 1, so its
+# registers have no arrival and are counted apart.
 proc latency_summary {clock} {
   set values {}
+  set unclocked 0
   foreach pin [get_pins -of_objects [get_cells [all_registers -clock $clock -edge_triggered] -filter "ref_name!~fakeram*"] -filter "is_clock==1"] {
-    lappend values [get_property $pin arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival == -inf || $arrival == inf} {
+      incr unclocked
+    } else {
+      lappend values $arrival
+    }
   }
   if {![llength $values]} {
-    return "no registers"
+    return "no clocked registers, $unclocked without an arrival"
   }
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  return [format "registers %d, insertion mean %.1f ps, min %.1f ps, max %.1f ps, spread %.1f ps" \
-    [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+  return [format "registers %d (%d without an arrival), insertion mean %.1f ps, min %.1f ps, max %.1f ps, spread %.1f ps" \
+    [llength $values] $unclocked $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
 foreach clock {clk axi_clk} {

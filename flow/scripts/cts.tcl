@@ -77,21 +77,17 @@ for {set round 0} {$round < 3} {incr round} {
 puts [format "axi_clk balance: %d buffers, core minus AXI mean arrival %.1f ps" $balance_count [mean_gap]]
 
 # EARLY SRAM BRANCHES
-# Each macro gets a buffer of its own beside its clock pin, fed from the tree path of the nearest leaf
-# buffer of the register tree. It starts on that leaf buffer's input net and moves one level up or
-# down a round until the pin arrives about early_ps before the mean register arrival at the slow
-# corner. The macros then meet their 50 ps hold without delay cells and gain read time. A level whose
-# nearest pin lies over 60 um away is not taken, because its long branch wire would cost more than
-# the level gains.
+# Each macro gets a buffer of its own, fed from the tree path of the nearest leaf buffer of the
+# register tree. It starts on that leaf buffer's input net and moves one level up or down a round
+# until the pin arrives about early_ps before the mean register arrival at the slow corner. The
+# macros then meet their 50 ps hold without delay cells and gain read time. The buffer sits at the
+# tapped net's pin nearest the macro, so that the tree sees a short stub and the buffer drives the
+# branch wire. A level whose nearest pin lies over 60 um away is not taken.
 set early_ps 40.0
-set sram_buffer BUFx4_ASAP7_75t_L
+set sram_buffer BUFx12_ASAP7_75t_L
 
 proc dbu_to_um {value} {
   return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-}
-
-proc um_to_dbu {value} {
-  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
 proc pin_arrival {iterm} {
@@ -102,16 +98,26 @@ proc is_tree_buffer {inst} {
   return [expr {[string match BUF* [[$inst getMaster] getName]] && ![string match sram_clock_buffer_* [$inst getName]]}]
 }
 
-# Distance in um from a point to the nearest pin of a net.
-proc net_distance {net x y} {
-  set distance inf
+# The pin of a net nearest a point, skipping the SRAM branch buffers, as {distance_um x y}.
+proc nearest_pin {net x y} {
+  set nearest [list inf $x $y]
   foreach iterm [$net getITerms] {
+    if {[string match sram_clock_buffer_* [[$iterm getInst] getName]]} continue
     lassign [$iterm getAvgXY] found pin_x pin_y
-    if {$found} {
-      set distance [expr {min($distance, [dbu_to_um [expr {abs($pin_x - $x) + abs($pin_y - $y)}]])}]
+    if {!$found} continue
+    set distance [dbu_to_um [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]
+    if {$distance < [lindex $nearest 0]} {
+      set nearest [list $distance $pin_x $pin_y]
     }
   }
-  return $distance
+  return $nearest
+}
+
+proc move_branch {buffer net x y} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  lassign [nearest_pin $net $x $y] distance pin_x pin_y
+  $buffer setLocation $pin_x $pin_y
 }
 
 # Tree buffers that drive register clock pins.
@@ -163,15 +169,7 @@ foreach {iterm root} $sram_clock_pins {
     dict set leaves_of $clock [leaf_buffers $root]
   }
 
-  # beside the macro edge that carries the pin
-  set box [$inst getBBox]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-    set x [um_to_dbu [expr {[dbu_to_um [$box xMin]] - 3.0}]]
-  } else {
-    set x [um_to_dbu [expr {[dbu_to_um [$box xMax]] + 3.0}]]
-  }
-  set y $pin_y
+  lassign [$iterm getAvgXY] found x y
 
   set nearest ""
   set nearest_distance inf
@@ -191,39 +189,61 @@ foreach {iterm root} $sram_clock_pins {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] sram_clock_buffer_$index]
   set branch [odb::dbNet_create $block sram_clock_$index]
   $branch setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $path 1]
   [$buffer findITerm Y] connect $branch
   $iterm connect $branch
-  $buffer setLocation $x $y
+  move_branch $buffer [lindex $path 1] $x $y
   $buffer setPlacementStatus PLACED
   lappend branches [list $iterm $clock $buffer $path 1 $x $y]
   incr index
 }
 
-for {set round 0} {$round < 4} {incr round} {
+# Each round measures every branch at its level and moves it one level toward the target, to a level
+# not yet tried. Each branch then takes the level whose measured arrival came closest.
+set tried {}
+for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
   set moved 0
   set next_branches {}
   foreach branch $branches {
     lassign $branch iterm clock buffer path level x y
     set early [expr {[mean_clock_arrival $clock slow] - [pin_arrival $iterm]}]
+    dict set tried [$buffer getName] $level $early
     set new_level $level
-    if {$early < $early_ps - 10.0 && $level + 1 < [llength $path] &&
-        [net_distance [lindex $path [expr {$level + 1}]] $x $y] <= 60.0} {
+    if {$early < $early_ps - 10.0} {
       set new_level [expr {$level + 1}]
-    } elseif {$early > $early_ps + 15.0 && $level > 0} {
+    } elseif {$early > $early_ps + 15.0} {
       set new_level [expr {$level - 1}]
-      set path [lrange $path 0 $level]
+    }
+    if {$new_level < 0 || $new_level >= [llength $path] || [dict exists $tried [$buffer getName] $new_level] ||
+        [lindex [nearest_pin [lindex $path $new_level] $x $y] 0] > 60.0} {
+      set new_level $level
     }
     if {$new_level != $level} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect [lindex $path $new_level]
+      move_branch $buffer [lindex $path $new_level] $x $y
       incr moved
     }
     lappend next_branches [list $iterm $clock $buffer $path $new_level $x $y]
   }
   set branches $next_branches
   if {!$moved} break
+}
+
+set settled 0
+foreach branch $branches {
+  lassign $branch iterm clock buffer path level x y
+  set best $level
+  dict for {candidate early} [dict get $tried [$buffer getName]] {
+    if {abs($early - $early_ps) < abs([dict get $tried [$buffer getName] $best] - $early_ps)} {
+      set best $candidate
+    }
+  }
+  if {$best != $level} {
+    move_branch $buffer [lindex $path $best] $x $y
+    incr settled
+  }
+}
+if {$settled} {
+  estimate_parasitics -placement
 }
 
 set sram_report [open $reports/cts_sram_clock.txt w]

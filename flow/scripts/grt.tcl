@@ -25,7 +25,7 @@ set_global_routing_layer_adjustment M5-M7 0.20
 
 # GLOBAL ROUTE
 # Congestion is allowed here so that the map and the report are written; the overflow check below stops the flow.
-tee -file $reports/grt.txt -variable routing_log [list global_route -congestion_iterations 100 \
+tee -variable routing_log [list global_route -congestion_iterations 100 \
   -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose]
 set overflow -1
 foreach line [split $routing_log \n] {
