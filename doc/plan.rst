@@ -882,6 +882,51 @@ control inputs, more than the whole instance cap, so a shortfall there cannot
 be repaired pin by pin in B0. Every A0 run therefore reports the hold slack at
 the macro inputs at FF with 10 ps of uncertainty, and the count of B0 fixes.
 
+Protocol model
+--------------
+
+We model-checked the miss and replay protocol in Murphi before its RTL was
+written. ``make model`` runs both models with rumur, outside CI, in about two
+minutes.
+
+- ``model/murphi/miss_messages.m`` holds the messages between translation,
+  replay queue, walker, walk cache, memory and the pool writes. A message
+  that a state does not expect is an error. 507,882 states, 37 s.
+- ``model/murphi/miss_pipeline.m`` steps the pipeline cycle by cycle with its
+  tables: entries, queue, credits, holes in flight and the result buffer, with
+  the admission priority and no other stall or bypass. 169,831 states, about
+  90 s.
+
+Both run at the smallest size where requests collide: two entries, two
+bricks in two volumes, a queue of two, three result credits, five request
+identifiers and two words a brick. They check that every request is held in
+exactly one place and returns once, that at most one entry is pending and it
+is the walk's victim, that no two live entries share a tag, that a valid
+entry's slot holds its brick, that pool writes need the victim pending, that
+credits are conserved, and that the slice can always drain.
+
+The models leave out the filter stages, the real depth of 17 with 22 credits,
+the queue's push buffer and prefetch, the eight beats of a word, reset
+length, the AXI side and descriptor changes during a run. They do not check
+invalidate starvation or the 22-cycle bound, so the bench covers those.
+
+Writing the models settled these rules, which the RTL follows:
+
+- Any reissue miss of the head starts a walk while the walker is idle and no
+  invalidate is pending. With the earlier rule, where only the head's first
+  miss started a walk, an invalidate that lands between the last pool write
+  and the reissue hangs the queue (found in both models).
+- Every replay hole that produces no result returns its result credit at
+  translation. Without it one credit leaks per walk (found in four steps).
+- A reissue never pushes. A second hole that finds the head's entry pending
+  otherwise pushes a copy (review finding 3, found in eight cycles).
+- After a core reset alone, beats still owed are discarded. Without it a beat
+  arrives that no walk expects.
+- A head whose volume is disabled leaves the queue as quiet NaN even while a
+  walk for its brick is in progress. That walk then ends normally.
+
+Each counterexample is a bench case, named in the design review table.
+
 Verification
 ------------
 
