@@ -118,3 +118,9 @@ build/docs/%.html: doc/%.rst
 
 FORCE:
 include flow/backend.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	mkdir -p build
+	$(PYTHON) flow/scripts/ci.py
