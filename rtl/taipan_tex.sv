@@ -2,7 +2,7 @@
 module taipan_tex
   import tex_types_pkg::*;
 #(
-  parameter int TB_ENTRIES = 32
+  parameter int TB_ENTRIES = 24
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,

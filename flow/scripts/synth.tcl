@@ -43,7 +43,8 @@ setattr -set keep 1 */t:fakeram*
 
 # GENERIC SYNTHESIS
 synth -flatten -top $top -run :fine
-synth -top $top -run fine: -noabc
+# Carry chains become Han-Carlson prefix trees, since ABC alone left the wide adds as ripple chains.
+synth -top $top -run fine: -noabc -extra-map +/choices/han-carlson.v
 chformal -remove
 delete t:\$print
 
