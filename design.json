@@ -86,8 +86,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "sdc/func.sdc",
-      "sdc/shift.sdc"
+      "sdc/func.sdc"
     ]
   },
   "goal": {

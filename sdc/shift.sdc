@@ -22,7 +22,6 @@ if {!([info exists ::scan_en_free] && $::scan_en_free)} {
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 8 [all_outputs]
-set_load 4 [get_ports {req_ready res_valid res_data[*]}]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
