@@ -416,21 +416,18 @@ module taipan_tex_tb;
   endtask
 
   // BRICKS OF THE LOADED CASE
-  int brick_first [$];                  // first request of each distinct brick
-  int brick_present_first [$];          // the same, present bricks only
+  int brick_present_first [$];          // first request of each distinct present brick
 
   task automatic index_bricks();
     int          seen [logic [30:0]];
     logic [30:0] key;
 
-    brick_first.delete();
     brick_present_first.delete();
     for (int i = 0; i < case_request_count; i++) begin
       if (!request_nan(case_request[i])) begin
         key = request_brick(case_request[i]);
         if (!seen.exists(key)) begin
           seen[key] = i;
-          brick_first.push_back(i);
           if ((directory_entry(key) & PRESENT) != 0) begin
             brick_present_first.push_back(i);
           end
@@ -466,7 +463,6 @@ module taipan_tex_tb;
   request_t     presented;
   int           outstanding = 0;
   int           request_gap_percent = 0;
-  bit           request_hold = 1'b0;
   longint       requests_accepted = 0;
   longint       nan_accepted = 0;
   longint       results_received = 0;
@@ -514,9 +510,9 @@ module taipan_tex_tb;
     request_queue.push_back(item);
   endtask
 
-  task automatic enqueue_case(input bit timed = 1'b0);
+  task automatic enqueue_case();
     for (int i = 0; i < case_request_count; i++) begin
-      enqueue(i, timed);
+      enqueue(i);
     end
   endtask
 
@@ -541,7 +537,7 @@ module taipan_tex_tb;
     end
     if (req_valid && !req_ready) begin
       admission_stalls++;
-    end else if (!request_hold && request_queue.size() > 0 && !chance(request_gap_percent)) begin
+    end else if (request_queue.size() > 0 && !chance(request_gap_percent)) begin
       presented = request_queue.pop_front();
       if (tag_state[next_tag] == TAG_OUT) begin
         fail($sformatf("tag %0d is still outstanding when it comes round again", next_tag));
@@ -1284,7 +1280,7 @@ module taipan_tex_tb;
     requests_before = u_memory.requests;
     write_register(12'(32 * volume + 12), 32'd0);
 
-    // The head's walk has begun, so it may return either; the rest must be quiet NaN.
+    // The head's walk has begun, so the head may return its sample or quiet NaN. The rest return quiet NaN.
     first_cycle = -1;
     first_tag = -1;
     for (int tag = 0; tag < 65536; tag++) begin
@@ -1555,8 +1551,8 @@ module taipan_tex_tb;
     write_cycles = int'(cycle - start);
   endtask
 
-  // A few requests after a reset, with the walk cache just cleared.
-  task automatic traffic_after_reset(input string what, input int rank);
+  // A few requests after a reset. With fresh set nothing has walked since the reset, so the first walk must fetch its line.
+  task automatic traffic_after_reset(input string what, input int rank, input bit fresh);
     logic [31:0] counter [8];
 
     wait_quiet();
@@ -1566,14 +1562,14 @@ module taipan_tex_tb;
     enqueue(present_brick(rank % brick_present_first.size()));
     wait_quiet();
     check_counters(what, counter);
-    if (counter[WALKS] > 0 && counter[WALK_CACHE_HITS] == counter[WALKS]) begin
-      fail($sformatf("%s: every walk hit the walk cache", what));
+    if (fresh && (counter[WALKS] == 0 || counter[WALK_CACHE_HITS] == counter[WALKS])) begin
+      fail($sformatf("%s: %0d walks, %0d of them walk-cache hits", what, counter[WALKS], counter[WALK_CACHE_HITS]));
     end
   endtask
 
-  task automatic recover_core(input string what, input int rank);
+  task automatic recover_core(input string what, input int rank, input bit fresh = 1'b1);
     configure(1'b1);
-    traffic_after_reset(what, rank);
+    traffic_after_reset(what, rank, fresh);
   endtask
 
   task automatic run_reset_core();
@@ -1598,7 +1594,7 @@ module taipan_tex_tb;
       configure(1'b1);
     end
     wait_quiet();
-    traffic_after_reset("core reset in mid-traffic", 0);
+    traffic_after_reset("core reset in mid-traffic", 0, 1'b0);
 
     // during a directory-line fill
     invalidate();
@@ -1797,7 +1793,7 @@ module taipan_tex_tb;
       request_queue.delete();
       res_ready_percent = 100;
       configure(1'b1);
-      traffic_after_reset($sformatf("both resets from random state %0d", i), i);
+      traffic_after_reset($sformatf("both resets from random state %0d", i), i, 1'b0);
     end
 
     // in each cycle of a register write and read

@@ -38,10 +38,6 @@ module tex_bench_memory (
   longint line_requests = 0;
   longint brick_requests = 0;
   longint bricks_sent = 0;
-  longint beats_sent = 0;
-  longint last_beat_cycle = -1;
-  longint cycle = 0;
-  logic [39:0] last_address = '0;
 
   function automatic void fail(input string reason);
     $display("BENCH FAIL %s", reason);
@@ -73,7 +69,6 @@ module tex_bench_memory (
     logic [17:0] index_next;
     int          limit;
 
-    cycle <= cycle + 1;
     owed_next = owed;
     sent_next = sent;
     latency_next = latency;
@@ -113,7 +108,6 @@ module tex_bench_memory (
         sent_next = 0;
         index_next = mem_data[21:4];
         latency_next = $urandom_range(latency_max, latency_min);
-        last_address <= mem_data[39:0];
         requests <= requests + 1;
         if (mem_data[47:40] == 1) begin
           line_requests <= line_requests + 1;
@@ -127,8 +121,6 @@ module tex_bench_memory (
         owed_next = owed_next - 1;
         sent_next = sent_next + 1;
         index_next = index_next + 1;
-        beats_sent <= beats_sent + 1;
-        last_beat_cycle <= cycle;
         if (owed_next == 0 && beats == 64) begin
           bricks_sent <= bricks_sent + 1;
         end
