@@ -27,7 +27,7 @@ The plan carries every fix below.
      - A new request or a replay hole takes a result credit at admission. It
        comes back on a push into the replay queue or when the result leaves.
        Queued requests hold none, so hits go on during a walk.
-     - bench run backpressure
+     - bench run replay (``res_ready`` held low through a walk and its reissues)
    * - With 24 credits and a 17-cycle pipeline, ``res_ready`` low for 8
        cycles under a full request stream leaves 23 results ahead of every
        later hit, which then takes 24 cycles for as long as the stream lasts.
@@ -35,7 +35,7 @@ The plan carries every fix below.
      - 22 result credits, so at most 21 results are ahead of any admitted
        request. A hit then leaves within 22 cycles while ``res_ready`` stays
        high, and 22 credits still cover the 17-cycle depth at full rate.
-     - bench run workload
+     - bench run workload (``FIGURE hit_latency_cycles``, back-pressure episodes)
    * - The queue holds A(X), B(X), C(Y), and reissue holes come back to back
        after X fills. C misses and starts its walk, and the next hole brings C
        again as a pending hit and pushes a second copy. C's tag returns twice
@@ -43,7 +43,7 @@ The plan carries every fix below.
      - serious
      - A reissue never pushes. The head stays at the head, and the holes
        behind it pass through empty.
-     - bench run review_cases
+     - bench run replay (A(X), B(X), C(Y) under four memory timings); pipeline and message models
    * - ``rst_n`` alone after 20 of 64 brick beats. Fill beats carry no ID, so
        the next directory-line request takes old beat 20 as its line, and
        every later walk is 44 beats out of step.
@@ -52,7 +52,7 @@ The plan carries every fix below.
        when both resets are asserted. After ``rst_n`` alone the slice
        completes the pending request and discards the owed beats before it
        issues a new one.
-     - bench run resets
+     - bench run reset_core (beats 0, 1, 7, 8, 20, 40 and 63, a directory-line fill, ``mem_valid`` waiting)
    * - A descriptor or translation entry behind a clock gate that opens only
        on a write keeps its power-up value through a synchronous reset. A
        stage's valid bit behind a gate keeps a stale value and repeats a
@@ -61,7 +61,7 @@ The plan carries every fix below.
      - Gates cover data registers only. Valid bits, state and every flop whose
        reset matters run on the free-running clock, and the gate wrapper opens
        while its domain is in reset.
-     - bench run resets
+     - bench runs workload and misses (single requests between idle cycles); four-state netlist simulation; gate simulation in sign-off
    * - After one counter clear, ``axi_rst_n`` alone resets the AXI side of a
        toggle crossing. The core sees a change and clears its counters and
        invalidates in mid-traffic. After two clears nothing happens.
@@ -70,7 +70,7 @@ The plan carries every fix below.
        register lives in the ``clk`` domain. An access crosses as a level held
        for one ``axi_clk`` cycle and is acted on once. The address ready
        signals are low while the core is in reset.
-     - bench run resets_axi
+     - bench runs reset_axi and reset_both (each cycle of a write and a read)
    * - An AXI reset clears a volume's descriptor while its misses are queued.
        The head's reissue bypasses the enable check of the address unit, and
        the walker builds a directory address from base 0 and stride 0 and
@@ -80,7 +80,7 @@ The plan carries every fix below.
        The walker checks that the volume is usable before each walk, so an
        unusable volume completes its queued requests as quiet NaN with no
        memory request.
-     - bench run empty_disabled
+     - bench run misses (volume disabled with misses queued)
    * - The pool banks are single-port, so a hole for each fill beat blocks
        the reads in all eight banks for 64 cycles per brick. At one brick per
        256 hits the rate falls to about 0.80 sample per cycle.
@@ -88,7 +88,7 @@ The plan carries every fix below.
      - Beats arrive word-major, each bank channel latches its own beat in a
        write register, and one hole writes all eight banks. A brick costs 8
        pool cycles.
-     - bench run misses
+     - bench run misses (admission stalls per brick, ``FIGURE fill_samples_per_kcycle``)
    * - Two facing bank pairs leave only about 11 µm of the 118 µm leg beside
        banks 4 to 7, before halos. The result pins and the filter tail do not
        fit there.
@@ -109,21 +109,21 @@ The plan carries every fix below.
      - The directory covers floor((size - 1) / 7) + 1 bricks per axis. A
        size of 0 makes the volume unusable, and its requests return quiet
        NaN.
-     - bench run edges_special, bench run empty_disabled
+     - bench run cases (edges case)
    * - The kit's SRAM models start unknown and OR each write into the old
        word, and one macro has no model. The first fill of a slot reads back
        unknown or wrong data in simulation.
      - minor
      - The project writes its own simulation models of all three macros, in
        which a write replaces the word.
-     - bench run misses
+     - bench run misses (298 bricks filled into 24 slots)
    * - The walk-cache valid bit is kept both in the tag macro and in flops.
        The macro copy cannot be cleared in one cycle, so after a reset or an
        invalidate the two copies disagree.
      - minor
      - Valid bits in flops only, so a reset or an invalidate clears them at
        once.
-     - bench run resets, bench run review_cases
+     - bench runs misses and invalidate (walk-cache miss then hit after reset and after invalidate)
    * - An SRAM clock 40 ps early at SS is only about 24 ps early at FF. That
        leaves about 6 ps of hold slack at the macro inputs in A0 and about
        1 ps with B0's 10 ps uncertainty, while B0 freezes the clock tree.
@@ -137,7 +137,7 @@ The plan carries every fix below.
      - serious
      - Any reissue miss of the head starts a walk when none is in progress
        and no invalidate is pending.
-     - bench run review_cases
+     - bench run invalidate (invalidate swept from 8 cycles before to 32 after the last beat); both Murphi models
    * - Software writes INVALIDATE after changing a descriptor, but the
        invalidate waits for the walker, and software cannot tell when it has
        taken effect. A request sent too early uses an old directory entry or
@@ -145,7 +145,7 @@ The plan carries every fix below.
      - serious
      - CONTROL.INVALIDATE reads 1 until every entry and walk-cache line has
        been cleared, and software polls it.
-     - bench run review_cases
+     - bench run invalidate (INVALIDATE and STATUS read 1 while the walk is held)
    * - Keeping the owed-beat count through ``rst_n`` alone works only if the
        memory side keeps the request under that reset and drops it under both,
        which nothing stated. A memory path that drops its request on
@@ -154,7 +154,7 @@ The plan carries every fix below.
      - A chip integration requirement makes the memory path drop this
        slice's request and owed beats exactly when both resets are asserted,
        and keep them under either alone.
-     - bench run resets
+     - bench runs reset_core and reset_both, with the bench memory following the rule
    * - The two clocks are created on their own ports with a common origin, so
        timing takes them as aligned. A chip that delivers ``axi_clk`` late
        breaks hold on paths from ``clk`` to ``axi_clk`` that signed off with a
@@ -170,10 +170,10 @@ The plan carries every fix below.
      - serious
      - Every replay hole that gives no result returns its credit at
        translation.
-     - bench run misses
+     - bench run misses (298 walks without a hang); both Murphi models
    * - An FP16 infinite or NaN voxel has no fixed-point value, so a sample
        with such a corner has no defined result.
      - minor
      - A special corner with nonzero weight gives quiet NaN. A special corner
        of zero weight is ignored.
-     - bench run edges_special
+     - bench run cases (special case: FP16 infinities and NaN with zero and nonzero weight)

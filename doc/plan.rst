@@ -930,43 +930,49 @@ Each counterexample is a bench case, named in the design review table.
 Verification
 ------------
 
-The self-checking testbench is written from the interface specification
-against the reference model. Its runs are listed below. None has been run yet,
-and their results go into the run records.
+The self-checking testbench is written from the interface specification and
+the case files of the reference model. It matches results by tag, checks
+that every tag returns exactly once, and holds every handshake to the
+valid/ready rules. Its device memory model follows the memory-side reset
+rule. Each run has a watchdog.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
-   * - Bench run
+   * - Run
      - Covers
    * - workload
-     - sustained hits after a warm-up, with back-pressure episodes. Measures
-       samples per cycle and every hit's latency, and gives the activity for
-       power
+     - warm-up, back-pressure episodes, a steady window of 4,096 cycles of
+       hits that prints the samples per kilocycle and the worst hit latency,
+       and single requests between idle cycles
    * - misses
-     - more than 32 distinct bricks with evictions, repeated bricks, walk-cache
-       hits and misses, slots filled twice, 8 pool cycles per brick
-   * - empty_disabled
-     - empty bricks, a disabled volume, a size of 0, a volume disabled with
-       misses queued
-   * - edges_special
-     - coordinates at 0.0, 1.0, -0.0, negative, above 1, infinite, NaN and
-       subnormal, sizes with (size - 1) a multiple of 7, FP16 infinite and
-       NaN voxels with zero and nonzero weight
-   * - replay_full
-     - more than 128 misses to distinct bricks, so the replay queue fills
+     - 298 walks into 24 slots, walk-cache miss and hit right after reset, a
+       volume disabled with misses queued, fill cost per brick
+   * - cases
+     - the edges, special, empty and disabled cases, descriptor read-back,
+       byte strobes, SLVERR and read-only registers
+   * - replay
+     - a full replay queue, the A(X), B(X), C(Y) sequence under four memory
+       timings, ``res_ready`` held low through a walk and its reissues
    * - backpressure
-     - ``res_ready`` low through a walk and its reissues, hits admitted during
-       the walk, every tag returned once
-   * - resets
-     - ``rst_n`` alone and both resets at the minimum length, from a random
-       start state, in mid-traffic, during brick and directory-line fills and
-       while ``mem_valid`` waits, and a request in the first cycle after
-   * - resets_axi
-     - ``axi_rst_n`` alone and both resets in every cycle of an AXI4-Lite
-       write and read, counters and descriptors checked afterwards
-   * - review_cases
-     - the sequences of the design review, that is reissue holes back to back,
-       invalidate between a brick's last write and the head's reissue,
-       INVALIDATE polling, walk-cache hits after reset and invalidate
+     - random back-pressure on every port, AXI4-Lite included
+   * - reset_core
+     - ``rst_n`` alone in mid-traffic, at its minimum length, during a
+       directory-line fill, while ``mem_valid`` waits, at seven beat positions
+       of a brick, and in each cycle of a register write and read
+   * - reset_axi
+     - ``axi_rst_n`` alone in mid-traffic and in each cycle of a write and a
+       read, with counters and descriptors checked afterwards
+   * - reset_both
+     - both resets from random start states, and in each cycle of a write and
+       a read
+   * - invalidate
+     - INVALIDATE and STATUS while a walk is held, invalidate swept from eight
+       cycles before to 32 cycles after a brick's last beat, a directory entry
+       changed to empty
+
+The last pool write and the head's reissue cannot be seen at the ports, so
+the invalidate sweep is placed relative to the last fill beat. Fill cost is
+bounded from admission stalls, which do not tell fill holes from replay
+holes. Results of the runs are in the run records.
