@@ -124,3 +124,9 @@ include flow/backend.mk
 ci:
 	mkdir -p build
 	$(PYTHON) flow/scripts/ci.py
+
+# SIGN-OFF
+# Rebuilds the layout to GDS, runs the project's own scripts, then the sign-off command.
+.PHONY: signoff
+signoff: backend
+	signoff run signoff/taipan_tex.toml -j $(THREADS)

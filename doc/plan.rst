@@ -140,16 +140,18 @@ register, written on the request handshake edge.
    * - 10 to 15
      - seven lerps, two cycles for each of the x, y and z levels
      - ``tex_filter``, ``tex_lerp``
-   * - 16
-     - fixed to FP32, round to nearest even, special results muxed in
+   * - 16 to 18
+     - fixed to FP32: sum and leading-zero count, negate and shift, round to
+       nearest even; special results muxed in
      - ``tex_fixed_to_fp32``
-   * - 17
+   * - 19
      - result buffer, ``res_valid``
      - ``tex_result_buffer``
 
-A hit takes 17 cycles of the 22 allowed. The other five are kept for stages
-that timing or wire length may still call for, for example a wire stage in the
-gather. The loop stays one cycle whatever is added.
+A hit takes 19 cycles of the 22 allowed. The plan's 17 became 19 when the
+first placed run showed the FP32 conversion 452 ps short in one cycle. The
+other three are kept for stages that timing or wire length may still call
+for. The loop stays one cycle whatever is added.
 
 Bricks step by 7 voxels because of the one-voxel apron, so the corners at
 offset o and o + 1 of an axis always lie in one brick, and no gather crosses a
@@ -215,14 +217,23 @@ head and the start of a walk.
      - +0.0 result, head popped
    * - replay hole
      - miss, no walk in progress, no invalidate pending
-     - walk starts, victim marked pending with the head's tag on this edge,
-       head stays, result credit returned
+     - walk starts, head stays, result credit returned; the victim's pending
+       state and new tag are written on the next edge
    * - replay hole
      - any other miss, or pending hit
      - head stays, result credit returned
    * - fill hole
      -
      - one word written in all eight banks at cycle 6
+
+The walk start is applied one edge late, so that the decision drives three
+flops rather than every entry. In the cycle between, the victim is masked out
+of the compare, so a slot right behind the start that would hit the victim's
+old brick misses, and one that asks for the brick being walked misses instead
+of hitting a pending entry. Both outcomes are handled like a pending hit while
+a walk is in progress, so no result changes. The queue count likewise takes a
+pop one cycle late, while the head and the entry behind it are both offered to
+the translation stage, so back-to-back reissues still see the right head.
 
 Miss path
 ---------
@@ -252,9 +263,9 @@ Result credits, 22 in all, one for each result-buffer entry:
 
 Every admitted request holds a credit, so at most 21 results are ahead of it,
 in the buffer or in the pipeline. With ``res_ready`` high from its handshake
-on, those leave one a cycle, and its own result is in the buffer after 17
-cycles. It therefore leaves within max(17, 21 + 1) = 22 cycles. The round trip
-of a credit at full rate is the 17-cycle depth plus the registered return to
+on, those leave one a cycle, and its own result is in the buffer after 19
+cycles. It therefore leaves within max(19, 21 + 1) = 22 cycles. The round trip
+of a credit at full rate is the 19-cycle depth plus the registered return to
 ``req_ready``, below 22, so the credits never throttle a stream of hits. With
 more than 22 credits a back-pressure episode leaves more than 21 results ahead
 of later hits, and the bound is lost for as long as the stream lasts.
@@ -322,8 +333,8 @@ Each bank has one write register. After the eighth beat of a word,
 ``fill_ready`` stays low until that word's fill hole is at cycle 6, to avoid
 overwriting a beat that has not reached the bank.
 
-The victim's entry turns pending at least 17 cycles (one pipeline depth) before
-the first pool write to its slot. The walker holds the first fill hole until
+The victim's entry turns pending at least 17 cycles before the first pool
+write to its slot (18 with the late walk start). The walker holds the first fill hole until
 then, so reads that hit the old brick have left the pool.
 
 The walker has one memory request outstanding at a time. ``tex_mem_port`` holds
@@ -496,12 +507,17 @@ descriptors, CONTROL, STATUS, INFO and the counters live in the ``clk`` domain.
 
 - An accepted access crosses as a level held for exactly one ``axi_clk``
   cycle, which the core sees at two of its edges.
-- The core acts on it once, at the first edge, by comparing the level with its
-  value one ``clk`` cycle earlier. The previous-value register has no reset and
-  follows the level through a reset, so a level still high when the reset ends
-  is not taken again.
-- The core's response registers are stable at the ``axi_clk`` edge that ends
-  the level.
+- The core takes it once, at the first edge, by comparing the level with its
+  value one ``clk`` cycle earlier, and registers the decoded address as
+  one-hot selects. The previous-value register has no reset and follows the
+  level through a reset, so a level still high when the reset ends is not
+  taken again.
+- Writes land at the second edge, which is the ``axi_clk`` edge that ends the
+  level. The read mux works from the registered selects and feeds the slave's
+  response registers directly, which sample at that same edge, so the read
+  path has one ``clk`` period less the 48 ps of uncertainty between the clocks.
+- Event pulses are registered before they are counted, and the counter clear
+  is delayed to match, so a clear still wins over an event of its own cycle.
 
 No state spans the two resets, so a reset of either side alone cannot make
 the other side see an access that did not happen. A toggle crossing would,
@@ -792,7 +808,7 @@ Budgets
        285 ps for the tag fan-out wires
    * - Hit latency
      - at most 22 cycles
-     - 17 cycles, 22 result credits, bound max(17, 21 + 1) = 22
+     - 19 cycles, 22 result credits, bound max(19, 21 + 1) = 22
    * - Throughput
      - one sample per cycle on hits
      - no stalls after admission. A brick filled costs 8 pool cycles, so at
@@ -905,7 +921,7 @@ is the walk's victim, that no two live entries share a tag, that a valid
 entry's slot holds its brick, that pool writes need the victim pending, that
 credits are conserved, and that the slice can always drain.
 
-The models leave out the filter stages, the real depth of 17 with 22 credits,
+The models leave out the filter stages, the real depth of 19 with 22 credits,
 the queue's push buffer and prefetch, the eight beats of a word, reset
 length, the AXI side and descriptor changes during a run. They do not check
 invalidate starvation or the 22-cycle bound, so the bench covers those.

@@ -151,26 +151,50 @@ module tex_address_unit
   end
 
   logic [24:0] fraction_2 [3];
-  logic [5:0]  booth_negative_2 [3];
-  logic [5:0]  booth_one_2 [3];
-  logic [5:0]  booth_two_2 [3];
   logic        nan_2;
   logic [3:0]  volume_2;
   logic [15:0] tag_2;
 
   always_ff @(posedge clk_2) begin
     fraction_2 <= fraction_1;
-    booth_negative_2 <= booth_negative_1;
-    booth_one_2 <= booth_one_1;
-    booth_two_2 <= booth_two_1;
     nan_2 <= (|coordinate_nan_1) | ~usable_1;
     volume_2 <= volume_1;
     tag_2 <= tag_1;
   end
 
+  // The Booth digits are registered in several copies, each steering part of a row, to keep the
+  // select fan-out off the cycle 3 path. The sign drives the most bits and gets four.
+  logic [5:0] booth_negative_2 [4][3];
+  logic [5:0] booth_one_2 [2][3];
+  logic [5:0] booth_two_2 [2][3];
+
+  for (genvar h = 0; h < 4; h++) begin : g_booth_copy
+    logic [5:0] negative_q [3];
+
+    (* keep *)
+    always_ff @(posedge clk_2) begin
+      negative_q <= booth_negative_1;
+    end
+
+    assign booth_negative_2[h] = negative_q;
+
+    if (h < 2) begin : g_magnitude
+      logic [5:0] one_q [3];
+      logic [5:0] two_q [3];
+
+      (* keep *)
+      always_ff @(posedge clk_2) begin
+        one_q <= booth_one_1;
+        two_q <= booth_two_1;
+      end
+
+      assign booth_one_2[h] = one_q;
+      assign booth_two_2[h] = two_q;
+    end
+  end
+
   // CYCLE 3: SCALE TO 11.8
-  logic [10:0] voxel_sum_2 [3];  // integer part in carry-save form
-  logic [10:0] voxel_carry_2 [3];
+  logic [10:0] voxel_high_2 [3];  // integer part less the carry from the fraction bits
   logic [2:0]  voxel_carry_in_2;
   logic [7:0]  weight_2 [3];
 
@@ -185,18 +209,24 @@ module tex_address_unit
 
     // Booth rows, each negative row completed by a one in the next row
     for (genvar j = 0; j < 6; j++) begin : g_row
+      logic [25:0] one_mask;
+      logic [25:0] two_mask;
+      logic [35:0] negative_mask;
       logic [25:0] magnitude;
       logic [35:0] signed_magnitude;
       logic [35:0] shifted;
 
-      assign magnitude = ({26{booth_one_2[a][j]}} & {1'b0, fraction_2[a]}) | ({26{booth_two_2[a][j]}} & {fraction_2[a], 1'b0});
-      assign signed_magnitude = {36{booth_negative_2[a][j]}} ^ {10'd0, magnitude};
+      assign one_mask = {{13{booth_one_2[1][a][j]}}, {13{booth_one_2[0][a][j]}}};
+      assign two_mask = {{13{booth_two_2[1][a][j]}}, {13{booth_two_2[0][a][j]}}};
+      assign negative_mask = {{9{booth_negative_2[3][a][j]}}, {9{booth_negative_2[2][a][j]}}, {9{booth_negative_2[1][a][j]}}, {9{booth_negative_2[0][a][j]}}};
+      assign magnitude = (one_mask & {1'b0, fraction_2[a]}) | (two_mask & {fraction_2[a], 1'b0});
+      assign signed_magnitude = negative_mask ^ {10'd0, magnitude};
       assign shifted = signed_magnitude << (2 * j);
 
       if (j == 0) begin : g_first
         assign row[j] = shifted;
       end else begin : g_next
-        assign row[j] = shifted | (36'(booth_negative_2[a][j - 1]) << (2 * j - 2));
+        assign row[j] = shifted | (36'(booth_negative_2[0][a][j - 1]) << (2 * j - 2));
       end
     end
 
@@ -211,8 +241,10 @@ module tex_address_unit
     assign sum_3 = sum_2 ^ carry_2 ^ carry_1[1];
     assign carry_3 = ((sum_2 & carry_2) | (sum_2 & carry_1[1]) | (carry_2 & carry_1[1])) << 1;
 
-    // Bits 23:0 are resolved here and bits 34:24 in cycle 4, which balances the two cycles.
+    // Bits 23:0 and bits 34:24 are added separately, and the carry between them is taken into
+    // the multiply of cycle 4, which balances the two cycles.
     logic [24:0] low_sum;
+    logic [10:0] high_sum;
 
     tex_prefix_adder #(
       .WIDTH (25)
@@ -223,14 +255,21 @@ module tex_address_unit
       .sum      (low_sum)
     );
 
-    assign voxel_sum_2[a] = sum_3[34:24];
-    assign voxel_carry_2[a] = carry_3[34:24];
+    tex_prefix_adder #(
+      .WIDTH (11)
+    ) u_high_adder (
+      .a        (sum_3[34:24]),
+      .b        (carry_3[34:24]),
+      .carry_in (1'b0),
+      .sum      (high_sum)
+    );
+
+    assign voxel_high_2[a] = high_sum;
     assign voxel_carry_in_2[a] = low_sum[24];
     assign weight_2[a] = low_sum[23:16];
   end
 
-  logic [10:0] voxel_sum_3 [3];
-  logic [10:0] voxel_carry_3 [3];
+  logic [10:0] voxel_high_3 [3];
   logic [2:0]  voxel_carry_in_3;
   logic [7:0]  weight_3 [3];
   logic        nan_3;
@@ -238,8 +277,7 @@ module tex_address_unit
   logic [15:0] tag_3;
 
   always_ff @(posedge clk_3) begin
-    voxel_sum_3 <= voxel_sum_2;
-    voxel_carry_3 <= voxel_carry_2;
+    voxel_high_3 <= voxel_high_2;
     voxel_carry_in_3 <= voxel_carry_in_2;
     weight_3 <= weight_2;
     nan_3 <= nan_2;
@@ -252,38 +290,45 @@ module tex_address_unit
   logic [2:0] offset_3 [3];
 
   for (genvar a = 0; a < 3; a++) begin : g_split
-    logic [10:0] voxel;
-    logic [22:0] row [5];
-    logic [22:0] sum_1;
-    logic [22:0] carry_1;
+    logic [10:0] high;
+    logic        carry_in;
+    logic        wrap;
+
+    assign high = voxel_high_3[a];
+    assign carry_in = voxel_carry_in_3[a];
+
+    // The voxel index i is high + carry_in modulo 2^11. Since i never exceeds 2046, a sum of
+    // 2048 can only be a wrapped i = 0.
+    assign wrap = (&high) & carry_in;
+
+    // BRICK
+    // floor(i / 7) is floor(i * 2341 / 2^14) for every 11-bit i, with 2341 = 2^11 + 2^8 + 2^5 + 2^2 + 1.
+    // The carry in adds a sixth row of 2341.
+    logic [22:0] row [6];
+    logic [22:0] sum_1 [2];
+    logic [22:0] carry_1 [2];
     logic [22:0] sum_2;
     logic [22:0] carry_2;
     logic [22:0] sum_3;
     logic [22:0] carry_3;
     logic [22:0] reciprocal_product;
 
-    tex_prefix_adder #(
-      .WIDTH (11)
-    ) u_voxel_adder (
-      .a        (voxel_sum_3[a]),
-      .b        (voxel_carry_3[a]),
-      .carry_in (voxel_carry_in_3[a]),
-      .sum      (voxel)
-    );
+    assign row[0] = {1'b0, high, 11'd0};
+    assign row[1] = {4'd0, high, 8'd0};
+    assign row[2] = {7'd0, high, 5'd0};
+    assign row[3] = {10'd0, high, 2'd0};
+    assign row[4] = {12'd0, high};
+    assign row[5] = carry_in ? 23'd2341 : 23'd0;
 
-    // floor(i / 7) is floor(i * 2341 / 2^14) for every 11-bit i, with 2341 = 2^11 + 2^8 + 2^5 + 2^2 + 1
-    assign row[0] = {1'b0, voxel, 11'd0};
-    assign row[1] = {4'd0, voxel, 8'd0};
-    assign row[2] = {7'd0, voxel, 5'd0};
-    assign row[3] = {10'd0, voxel, 2'd0};
-    assign row[4] = {12'd0, voxel};
+    for (genvar k = 0; k < 2; k++) begin : g_level_1
+      assign sum_1[k] = row[3 * k] ^ row[3 * k + 1] ^ row[3 * k + 2];
+      assign carry_1[k] = ((row[3 * k] & row[3 * k + 1]) | (row[3 * k] & row[3 * k + 2]) | (row[3 * k + 1] & row[3 * k + 2])) << 1;
+    end
 
-    assign sum_1 = row[0] ^ row[1] ^ row[2];
-    assign carry_1 = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
-    assign sum_2 = sum_1 ^ carry_1 ^ row[3];
-    assign carry_2 = ((sum_1 & carry_1) | (sum_1 & row[3]) | (carry_1 & row[3])) << 1;
-    assign sum_3 = sum_2 ^ carry_2 ^ row[4];
-    assign carry_3 = ((sum_2 & carry_2) | (sum_2 & row[4]) | (carry_2 & row[4])) << 1;
+    assign sum_2 = sum_1[0] ^ carry_1[0] ^ sum_1[1];
+    assign carry_2 = ((sum_1[0] & carry_1[0]) | (sum_1[0] & sum_1[1]) | (carry_1[0] & sum_1[1])) << 1;
+    assign sum_3 = sum_2 ^ carry_2 ^ carry_1[1];
+    assign carry_3 = ((sum_2 & carry_2) | (sum_2 & carry_1[1]) | (carry_2 & carry_1[1])) << 1;
 
     tex_prefix_adder #(
       .WIDTH (23)
@@ -294,10 +339,17 @@ module tex_address_unit
       .sum      (reciprocal_product)
     );
 
-    assign brick_3[a] = reciprocal_product[22:14];
+    assign brick_3[a] = wrap ? 9'd0 : reciprocal_product[22:14];
 
-    // i - 7b taken modulo 8 is i + b
-    assign offset_3[a] = voxel[2:0] + brick_3[a][2:0];
+    // OFFSET
+    // The offset i mod 7 comes from the octal digit sum, since 8 is 1 modulo 7, so it does not
+    // wait for the brick.
+    logic [4:0] digit_sum;
+    logic [3:0] folded_sum;
+
+    assign digit_sum = 5'(high[2:0]) + 5'(high[5:3]) + 5'(high[8:6]) + 5'(high[10:9]) + 5'(carry_in);
+    assign folded_sum = 4'(digit_sum[4:3]) + 4'(digit_sum[2:0]);
+    assign offset_3[a] = wrap ? 3'd0 : (folded_sum >= 4'd7) ? 3'(folded_sum + 4'd1) : folded_sum[2:0];
   end
 
   tex_request_t request_3;
@@ -322,8 +374,9 @@ module tex_address_unit
   // The lookup key is copied so that each copy drives only part of the translation entries, and
   // the copies are kept so that synthesis does not merge them.
   for (genvar k = 0; k < KEY_COPIES; k++) begin : g_key
-    (* keep *) logic [30:0] key_copy;
+    logic [30:0] key_copy;
 
+    (* keep *)
     always_ff @(posedge clk_4) begin
       key_copy <= {volume_3, brick_3[2], brick_3[1], brick_3[0]};
     end

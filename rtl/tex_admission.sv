@@ -55,45 +55,50 @@ module tex_admission
   assign replay_hole_now = hole_q & (hole_kind_q == SLOT_REPLAY_HOLE);
 
   // REPLAY HOLES IN FLIGHT
-  // A replay hole counts from the cycle it is admitted until it leaves the translation stage.
-  logic [3:0] replay_stage_q;               // slot in registers 1 to 4 is a replay hole
+  // A replay hole counts from the cycle it is admitted until the cycle after translation, because
+  // the replay queue count takes a pop one cycle late.
+  logic [4:0] replay_stage_q;               // slot in registers 1 to 5 is a replay hole
   logic [2:0] holes_in_flight;
 
   always_comb begin
     holes_in_flight = {2'd0, replay_hole_now};
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 5; k++) begin
       holes_in_flight = holes_in_flight + {2'd0, replay_stage_q[k]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      replay_stage_q <= 4'd0;
+      replay_stage_q <= 5'd0;
     end else begin
-      replay_stage_q <= {replay_stage_q[2:0], replay_hole_now};
+      replay_stage_q <= {replay_stage_q[3:0], replay_hole_now};
     end
   end
 
   // RESULT CREDITS
+  // Both outcomes of the request handshake are prepared from flops, so req_valid only selects
+  // between them. A hole and a handshake never share a cycle.
   logic [RESULT_WIDTH-1:0] result_credits_q;
+  logic [RESULT_WIDTH-1:0] result_credits_kept;
+  logic [RESULT_WIDTH-1:0] result_credits_taken;
   logic [RESULT_WIDTH-1:0] result_credits_next;
   logic                    result_leave_q;
-  logic                    result_take;
-
-  assign result_take = handshake | replay_hole_now;
 
   always_comb begin
-    result_credits_next = result_credits_q;
-    if (result_take) begin
-      result_credits_next = result_credits_next - RESULT_WIDTH'(1);
+    result_credits_kept = result_credits_q;
+    if (replay_hole_now) begin
+      result_credits_kept = result_credits_kept - RESULT_WIDTH'(1);
     end
     if (result_credit_return) begin
-      result_credits_next = result_credits_next + RESULT_WIDTH'(1);
+      result_credits_kept = result_credits_kept + RESULT_WIDTH'(1);
     end
     if (result_leave_q) begin
-      result_credits_next = result_credits_next + RESULT_WIDTH'(1);
+      result_credits_kept = result_credits_kept + RESULT_WIDTH'(1);
     end
   end
+
+  assign result_credits_taken = result_credits_kept - RESULT_WIDTH'(1);
+  assign result_credits_next = handshake ? result_credits_taken : result_credits_kept;
 
   // Results that leave return their credit one cycle late to keep res_ready off the credit adder.
   always_ff @(posedge clk) begin
@@ -108,17 +113,13 @@ module tex_admission
 
   // REPLAY CREDITS
   logic [REPLAY_WIDTH-1:0] replay_credits_q;
+  logic [REPLAY_WIDTH-1:0] replay_credits_kept;
+  logic [REPLAY_WIDTH-1:0] replay_credits_taken;
   logic [REPLAY_WIDTH-1:0] replay_credits_next;
 
-  always_comb begin
-    replay_credits_next = replay_credits_q;
-    if (handshake) begin
-      replay_credits_next = replay_credits_next - REPLAY_WIDTH'(1);
-    end
-    if (replay_credit_return) begin
-      replay_credits_next = replay_credits_next + REPLAY_WIDTH'(1);
-    end
-  end
+  assign replay_credits_kept = replay_credit_return ? replay_credits_q + REPLAY_WIDTH'(1) : replay_credits_q;
+  assign replay_credits_taken = replay_credit_return ? replay_credits_q : replay_credits_q - REPLAY_WIDTH'(1);
+  assign replay_credits_next = handshake ? replay_credits_taken : replay_credits_kept;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -136,8 +137,8 @@ module tex_admission
   logic result_credit_left;
   logic replay_credit_left;
 
-  assign result_credit_left = result_credits_next != '0;
-  assign replay_credit_left = replay_credits_next != '0;
+  assign result_credit_left = handshake ? (result_credits_taken != '0) : (result_credits_kept != '0);
+  assign replay_credit_left = handshake ? (replay_credits_taken != '0) : (replay_credits_kept != '0);
   assign replay_wanted = (replay_count > {5'd0, holes_in_flight}) & ~walker_busy;
   assign fill_next = fill_hole_request & ~reset;
   assign replay_next = ~fill_next & replay_wanted & result_credit_left & ~reset;

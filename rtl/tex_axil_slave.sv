@@ -154,13 +154,20 @@ module tex_axil_slave (
     end
   end
 
-  assign access_address = access_write ? write_address_q : read_address_q;
+  // The address is registered at issue, so the core decode starts from a flop rather than from a
+  // multiplexer behind the direction bit.
+  always_ff @(posedge axi_clk) begin
+    if (issue_read | issue_write) begin
+      access_address <= issue_write ? write_address_q : read_address_q;
+    end
+  end
+
   assign access_data = write_data_q;
   assign access_byte_enable = write_strobe_q;
 
   // RESPONSES
-  // The core answers on its first edge of the level, so its response registers are stable at the
-  // axi_clk edge that ends the level.
+  // The core decodes the access at its first edge of the level and answers from those registers in
+  // the following clk cycle, so the response is stable at the axi_clk edge that ends the level.
   always_ff @(posedge axi_clk) begin
     if (reset) begin
       write_response_q <= 1'b0;

@@ -76,64 +76,93 @@ module tex_registers #(
   assign counter_hit = access_address[11:5] == 7'h18;
   assign mapped = descriptor_hit | control_hit | status_hit | info_hit | counter_hit;
 
+  logic read_taken;
   logic write_taken;
-  logic descriptor_write;
 
-  assign write_taken = access_taken & access_write & mapped;
-  assign descriptor_write = write_taken & descriptor_hit;
+  assign read_taken = access_taken & ~access_write;
+  assign write_taken = access_taken & access_write;
+
+  // DECODED ACCESS
+  // The access is decoded into one-hot selects at the first clk edge of the level, and acted on at
+  // the second, which is the axi_clk edge where the slave takes the response. The read multiplexer
+  // and the write enables then start from core registers, and the response is combinational from
+  // them into the slave's response registers.
+  logic [15:0] read_volume_q;
+  logic [7:0]  read_word_q;
+  logic [7:0]  read_counter_q;
+  logic        read_control_q;
+  logic        read_status_q;
+  logic        read_info_q;
+  logic [15:0] write_volume_q;
+  logic        write_control_q;
+  logic        write_taken_q;
+  logic        response_okay_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_volume_q <= 16'd0;
+      read_word_q <= 8'd0;
+      read_counter_q <= 8'd0;
+      read_control_q <= 1'b0;
+      read_status_q <= 1'b0;
+      read_info_q <= 1'b0;
+      write_volume_q <= 16'd0;
+      write_control_q <= 1'b0;
+      write_taken_q <= 1'b0;
+      response_okay_q <= 1'b0;
+    end else begin
+      for (int v = 0; v < 16; v++) begin
+        read_volume_q[v] <= read_taken & descriptor_hit & (volume_index == 4'(v));
+        write_volume_q[v] <= write_taken & descriptor_hit & (volume_index == 4'(v));
+      end
+      for (int k = 0; k < 8; k++) begin
+        read_word_q[k] <= read_taken & descriptor_hit & (word_index == 3'(k));
+        read_counter_q[k] <= read_taken & counter_hit & (word_index == 3'(k));
+      end
+      read_control_q <= read_taken & control_hit;
+      read_status_q <= read_taken & status_hit;
+      read_info_q <= read_taken & info_hit;
+      write_control_q <= write_taken & control_hit;
+      write_taken_q <= write_taken & mapped;
+      response_okay_q <= access_taken & mapped;
+    end
+  end
+
+  // WRITE DATA
+  logic        access_clk;
+  logic [31:0] write_data_q;
+  logic        low_byte_enable_q;       // strobe of bits 7:0
+  logic [3:0]  field_enable_q [8];      // word, byte
+
+  tex_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_taken),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    write_data_q <= access_data;
+    low_byte_enable_q <= access_byte_enable[0];
+    for (int k = 0; k < 8; k++) begin
+      field_enable_q[k] <= (word_index == 3'(k)) ? access_byte_enable : 4'd0;
+    end
+  end
 
   // REGISTER STATE
   logic        slice_enable_q;
   logic        invalidate_pending_q;
   logic [31:0] counter_q [8];
 
-  // READ IMAGES
-  logic [31:0] descriptor_image [16][8];
-  logic [31:0] read_word;
-
-  always_comb begin
-    read_word = 32'd0;
-    if (descriptor_hit) begin
-      read_word = descriptor_image[volume_index][word_index];
-    end
-    if (control_hit) begin
-      read_word = {30'd0, invalidate_pending_q, slice_enable_q};
-    end
-    if (status_hit) begin
-      read_word = {22'd0, invalidate_pending_q, walker_busy, replay_count};
-    end
-    if (info_hit) begin
-      read_word = {26'd0, 6'(TB_ENTRIES)};
-    end
-    if (counter_hit) begin
-      read_word = counter_q[word_index];
-    end
-  end
-
-  // BYTE MERGE
-  logic [31:0] write_word;
-
-  for (genvar b = 0; b < 4; b++) begin : g_merge
-    assign write_word[8 * b +: 8] = access_byte_enable[b] ? access_data[8 * b +: 8] : read_word[8 * b +: 8];
-  end
-
-  // RESPONSE
-  // The error flag resets to 1, so an access whose first edge falls in a reset answers SLVERR,
-  // having changed nothing, and its response is never lost.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      response_error <= 1'b1;
-      response_data <= 32'd0;
-    end else if (access_taken) begin
-      response_error <= ~mapped;
-      response_data <= access_write ? 32'd0 : read_word;
-    end
-  end
-
   // DESCRIPTORS
+  // Each volume's gate opens only in the cycle of its own write, so the word and byte enables are
+  // shared by all sixteen volumes and the merge takes only the volume's own old value.
+  logic [31:0] descriptor_image [16][8];
+
   for (genvar v = 0; v < 16; v++) begin : g_descriptor
-    logic        write_volume;
     logic        descriptor_clk;
+    logic [31:0] merged_word [8];
     logic [10:0] size_x_q;
     logic [10:0] size_y_q;
     logic [10:0] size_z_q;
@@ -143,15 +172,20 @@ module tex_registers #(
     logic [31:2] stride_z_q;
     logic        usable_q;
 
-    assign write_volume = descriptor_write & (volume_index == v);
-
     tex_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_volume),
+      .enable      (write_volume_q[v]),
       .reset       (reset),
       .test_enable (scan_en),
       .gated_clk   (descriptor_clk)
     );
+
+    // BYTE MERGE
+    for (genvar k = 0; k < 8; k++) begin : g_word
+      for (genvar b = 0; b < 4; b++) begin : g_byte
+        assign merged_word[k][8 * b +: 8] = field_enable_q[k][b] ? write_data_q[8 * b +: 8] : descriptor_image[v][k][8 * b +: 8];
+      end
+    end
 
     always_ff @(posedge descriptor_clk) begin
       if (reset) begin
@@ -162,31 +196,15 @@ module tex_registers #(
         base_q <= 36'd0;
         stride_y_q <= 30'd0;
         stride_z_q <= 30'd0;
-      end else if (write_volume) begin
-        if (word_index == 3'd0) begin
-          size_x_q <= write_word[10:0];
-        end
-        if (word_index == 3'd1) begin
-          size_y_q <= write_word[10:0];
-        end
-        if (word_index == 3'd2) begin
-          size_z_q <= write_word[10:0];
-        end
-        if (word_index == 3'd3) begin
-          volume_enable_q <= write_word[0];
-        end
-        if (word_index == 3'd4) begin
-          base_q[31:4] <= write_word[31:4];
-        end
-        if (word_index == 3'd5) begin
-          base_q[39:32] <= write_word[7:0];
-        end
-        if (word_index == 3'd6) begin
-          stride_y_q <= write_word[31:2];
-        end
-        if (word_index == 3'd7) begin
-          stride_z_q <= write_word[31:2];
-        end
+      end else begin
+        size_x_q <= merged_word[0][10:0];
+        size_y_q <= merged_word[1][10:0];
+        size_z_q <= merged_word[2][10:0];
+        volume_enable_q <= merged_word[3][0];
+        base_q[31:4] <= merged_word[4][31:4];
+        base_q[39:32] <= merged_word[5][7:0];
+        stride_y_q <= merged_word[6][31:2];
+        stride_z_q <= merged_word[7][31:2];
       end
     end
 
@@ -218,19 +236,17 @@ module tex_registers #(
   end
 
   // CONTROL
-  logic control_write;
   logic invalidate_set;
   logic counter_clear;
 
-  assign control_write = write_taken & control_hit;
-  assign invalidate_set = control_write & access_byte_enable[0] & access_data[1];
-  assign counter_clear = control_write & access_byte_enable[0] & access_data[2];
+  assign invalidate_set = write_control_q & low_byte_enable_q & write_data_q[1];
+  assign counter_clear = write_control_q & low_byte_enable_q & write_data_q[2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       slice_enable_q <= 1'b0;
-    end else if (control_write) begin
-      slice_enable_q <= write_word[0];
+    end else if (write_control_q & low_byte_enable_q) begin
+      slice_enable_q <= write_data_q[0];
     end
   end
 
@@ -249,19 +265,69 @@ module tex_registers #(
   assign invalidate_pending = invalidate_pending_q;
 
   // EVENT COUNTERS
-  // A clear in the same cycle as an event wins, and the event is not counted.
+  // The pulses are registered first, because some of them come from port handshakes late in the
+  // cycle. The clear is also one cycle behind the access edge, so a clear still wins over an event
+  // of the cycle in which its write was taken.
   logic [7:0] event_pulse;
+  logic [7:0] event_q;
 
   assign event_pulse = {event_result, event_reissue, event_brick_filled, event_walk_cache_hit, event_walk, event_miss, event_hit, event_request};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_q <= 8'd0;
+    end else begin
+      event_q <= event_pulse;
+    end
+  end
+
+  // The upper half steps on a registered flag that the lower half is all ones, which keeps every
+  // carry chain at 16 bits.
+  logic [7:0] lower_full_q;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
       if (reset | counter_clear) begin
         counter_q[k] <= 32'd0;
-      end else if (event_pulse[k]) begin
-        counter_q[k] <= counter_q[k] + 32'd1;
+        lower_full_q[k] <= 1'b0;
+      end else if (event_q[k]) begin
+        counter_q[k][15:0] <= counter_q[k][15:0] + 16'd1;
+        lower_full_q[k] <= counter_q[k][15:0] == 16'hFFFE;
+        if (lower_full_q[k]) begin
+          counter_q[k][31:16] <= counter_q[k][31:16] + 16'd1;
+        end
       end
     end
   end
+
+  // READ MULTIPLEXER
+  // Every select is one-hot and already qualified by a taken read, so the response is 0 when
+  // nothing is selected.
+  logic [31:0] descriptor_word [8];
+  logic [31:0] read_word;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      descriptor_word[k] = 32'd0;
+      for (int v = 0; v < 16; v++) begin
+        descriptor_word[k] |= {32{read_volume_q[v]}} & descriptor_image[v][k];
+      end
+    end
+
+    read_word = 32'd0;
+    for (int k = 0; k < 8; k++) begin
+      read_word |= {32{read_word_q[k]}} & descriptor_word[k];
+      read_word |= {32{read_counter_q[k]}} & counter_q[k];
+    end
+    read_word |= {32{read_control_q}} & {30'd0, invalidate_pending_q, slice_enable_q};
+    read_word |= {32{read_status_q}} & {22'd0, invalidate_pending_q, walker_busy, replay_count};
+    read_word |= {32{read_info_q}} & {26'd0, 6'(TB_ENTRIES)};
+  end
+
+  // RESPONSE
+  // A write lands on the edge where the slave takes its response. If the core reset is asserted at
+  // that edge the write is lost, so the response is SLVERR, having changed nothing.
+  assign response_data = read_word;
+  assign response_error = ~response_okay_q | (write_taken_q & reset);
 
 endmodule

@@ -23,13 +23,27 @@ module tex_replay_queue
   // The queue is the output buffer, then the SRAM, then the push buffer, oldest first. The replay
   // credits never admit more than 128 requests, so the SRAM alone can hold every one of them.
 
+  // POP
+  // The pop is decided late in the translation cycle, so it is only registered here. Every count
+  // and pointer takes it one cycle later, and the head and next outputs skip the popped entry in
+  // that cycle, so the queue still looks popped from the edge of the pop.
+  logic pop_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pop_q <= 1'b0;
+    end else begin
+      pop_q <= pop;
+    end
+  end
+
   // TOTAL COUNT
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= 8'd0;
-    end else if (push & ~pop) begin
+    end else if (push & ~pop_q) begin
       count <= count + 8'd1;
-    end else if (pop & ~push) begin
+    end else if (pop_q & ~push) begin
       count <= count - 8'd1;
     end
   end
@@ -97,9 +111,9 @@ module tex_replay_queue
   logic       sram_write;
   logic       sram_read;
 
-  // A read is issued while the output buffer, with the read still on its way, has room. A full push
-  // buffer wins the port so that it never overflows.
-  assign need_read = (stored_q != 8'd0) & ({1'b0, output_count_q} + {3'd0, read_pending_q} < 4'd4);
+  // A read is issued while the output buffer, with the read still on its way, has room after the
+  // registered pop. A full push buffer wins the port so that it never overflows.
+  assign need_read = (stored_q != 8'd0) & ({1'b0, output_count_q} + {3'd0, read_pending_q} < 4'd4 + {3'd0, pop_q});
   assign bypass = (push_count_q != 2'd0) & (stored_q == 8'd0) & ~read_pending_q & (output_count_q != 3'd4);
   assign sram_write = (push_count_q != 2'd0) & ~bypass & (~need_read | (push_count_q == 2'd2));
   assign sram_read = need_read & ~sram_write;
@@ -189,21 +203,24 @@ module tex_replay_queue
       if (output_load) begin
         output_tail_q <= output_tail_q + 2'd1;
       end
-      if (pop) begin
+      if (pop_q) begin
         output_head_q <= output_head_q + 2'd1;
       end
-      if (output_load & ~pop) begin
+      if (output_load & ~pop_q) begin
         output_count_q <= output_count_q + 3'd1;
-      end else if (pop & ~output_load) begin
+      end else if (pop_q & ~output_load) begin
         output_count_q <= output_count_q - 3'd1;
       end
     end
   end
 
   // HEAD AND NEXT
-  assign head_valid = output_count_q != 3'd0;
-  assign next_valid = output_count_q > 3'd1;
-  assign head_request = output_entry_q[output_head_q];
-  assign next_request = output_entry_q[output_head_q + 2'd1];
+  logic [1:0] head_index;
+
+  assign head_index = output_head_q + {1'b0, pop_q};
+  assign head_valid = output_count_q > {2'd0, pop_q};
+  assign next_valid = output_count_q > {1'b0, pop_q, ~pop_q};
+  assign head_request = output_entry_q[head_index];
+  assign next_request = output_entry_q[head_index + 2'd1];
 
 endmodule

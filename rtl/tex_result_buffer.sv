@@ -37,6 +37,8 @@ module tex_result_buffer #(
   logic [POINTER_WIDTH-1:0] head_q;
   logic [POINTER_WIDTH-1:0] tail_q;
   logic [COUNT_WIDTH-1:0]   count_q;
+  logic [COUNT_WIDTH-1:0]   count_held;
+  logic [COUNT_WIDTH-1:0]   count_freed;
   logic                     fifo_empty;
   logic                     fifo_push;
   logic                     fifo_pop;
@@ -68,6 +70,11 @@ module tex_result_buffer #(
     assign entry_q[i] = data_q;
   end
 
+  // Both counts are prepared from flops, so res_ready only selects between them. The port register
+  // either keeps its result or is freed, which pops the FIFO unless it is empty.
+  assign count_held = in_valid ? count_q + COUNT_WIDTH'(1) : count_q;
+  assign count_freed = (fifo_empty | in_valid) ? count_q : count_q - COUNT_WIDTH'(1);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head_q <= '0;
@@ -80,11 +87,7 @@ module tex_result_buffer #(
       if (fifo_pop) begin
         head_q <= (head_q == POINTER_WIDTH'(FIFO_ENTRIES - 1)) ? '0 : head_q + POINTER_WIDTH'(1);
       end
-      if (fifo_push & ~fifo_pop) begin
-        count_q <= count_q + COUNT_WIDTH'(1);
-      end else if (fifo_pop & ~fifo_push) begin
-        count_q <= count_q - COUNT_WIDTH'(1);
-      end
+      count_q <= out_free ? count_freed : count_held;
     end
   end
 

@@ -1,4 +1,4 @@
-// Pool read, gather, conversion, trilinear filter and FP32 result, cycles 6 to 16.
+// Pool read, gather, conversion, trilinear filter and FP32 result, cycles 6 to 18.
 module tex_sample_path
   import tex_types_pkg::*;
 (
@@ -26,31 +26,31 @@ module tex_sample_path
   input  logic [4:0]   pool_write_slot,
   input  logic [2:0]   pool_write_word,
 
-  // register 16
+  // register 18
   output logic         result_valid,
   output logic [47:0]  result_data  // {tag, FP32 sample}
 );
 
   // VALID PIPELINE
   // stage_valid[k] is the valid bit of register k.
-  logic [16:5] stage_valid;
+  logic [18:5] stage_valid;
 
   assign stage_valid[5] = valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_valid[16:6] <= '0;
+      stage_valid[18:6] <= '0;
     end else begin
-      stage_valid[16:6] <= stage_valid[15:5];
+      stage_valid[18:6] <= stage_valid[17:5];
     end
   end
 
-  assign result_valid = stage_valid[16];
+  assign result_valid = stage_valid[18];
 
   // STAGE CLOCK GATES
-  logic stage_clk [16:6];
+  logic stage_clk [18:6];
 
-  for (genvar k = 6; k <= 16; k++) begin : g_gate
+  for (genvar k = 6; k <= 18; k++) begin : g_gate
     tex_clock_gate u_gate (
       .clk         (clk),
       .enable      (stage_valid[k - 1]),
@@ -72,8 +72,8 @@ module tex_sample_path
     logic [2:0]  parity;  // {offset_z[0], offset_y[0], offset_x[0]}
   } sideband_t;
 
-  sideband_t sideband [15:5];
-  sideband_t sideband_next [15:6];
+  sideband_t sideband [17:5];
+  sideband_t sideband_next [17:6];
 
   assign sideband[5].tag = tag;
   assign sideband[5].kind = result_kind;
@@ -82,7 +82,7 @@ module tex_sample_path
   assign sideband[5].weight_z = weight_z;
   assign sideband[5].parity = {offset_z[0], offset_y[0], offset_x[0]};
 
-  for (genvar k = 6; k <= 15; k++) begin : g_sideband
+  for (genvar k = 6; k <= 17; k++) begin : g_sideband
     sideband_t sideband_q;
 
     always_ff @(posedge stage_clk[k]) begin
@@ -170,40 +170,48 @@ module tex_sample_path
 
   // CYCLES 10 TO 15: FILTER
   logic        filter_clk [6];
-  logic [32:0] filtered;
+  logic [41:0] filtered_sum;
+  logic [41:0] filtered_carry;
 
   for (genvar k = 0; k < 6; k++) begin : g_filter_clk
     assign filter_clk[k] = stage_clk[10 + k];
   end
 
   tex_filter u_filter (
-    .clk_stage (filter_clk),
-    .corner    (fixed_9),
-    .weight_x  (sideband[9].weight_x),
-    .weight_y  (sideband[11].weight_y),
-    .weight_z  (sideband[13].weight_z),
-    .result    (filtered)
+    .clk_stage    (filter_clk),
+    .corner       (fixed_9),
+    .weight_x     (sideband[9].weight_x),
+    .weight_y     (sideband[11].weight_y),
+    .weight_z     (sideband[13].weight_z),
+    .result_sum   (filtered_sum),
+    .result_carry (filtered_carry)
   );
 
-  // CYCLE 16: FP32 AND SPECIAL RESULTS
+  // CYCLES 16 TO 18: FP32 AND SPECIAL RESULTS
+  logic        convert_clk [2];
   logic [31:0] sample;
-  logic [31:0] sample_16;
+  logic [31:0] sample_18;
+
+  assign convert_clk[0] = stage_clk[16];
+  assign convert_clk[1] = stage_clk[17];
 
   tex_fixed_to_fp32 u_to_fp32 (
-    .value  (filtered),
-    .result (sample)
+    .clk_stage   (convert_clk),
+    .value_sum   (filtered_sum),
+    .value_carry (filtered_carry),
+    .result      (sample)
   );
 
   always_comb begin
-    case (sideband[15].kind)
-      RESULT_NAN: sample_16 = 32'h7FC0_0000;
-      RESULT_ZERO: sample_16 = 32'h0000_0000;
-      default: sample_16 = sample;
+    case (sideband[17].kind)
+      RESULT_NAN: sample_18 = 32'h7FC0_0000;
+      RESULT_ZERO: sample_18 = 32'h0000_0000;
+      default: sample_18 = sample;
     endcase
   end
 
-  always_ff @(posedge stage_clk[16]) begin
-    result_data <= {sideband[15].tag, sample_16};
+  always_ff @(posedge stage_clk[18]) begin
+    result_data <= {sideband[17].tag, sample_18};
   end
 
 endmodule

@@ -33,7 +33,7 @@ module tex_translate
   input  logic         walker_busy,
   input  logic         invalidate_pending,
   input  logic         invalidate_done,
-  output logic         walk_start,
+  output logic         walk_start,          // one cycle after the decision
   output logic [4:0]   walk_slot,
   output tex_request_t walk_request,
   input  logic         entry_empty,
@@ -66,12 +66,8 @@ module tex_translate
   output logic         event_walk
 );
 
-  localparam int QUARTER = (TB_ENTRIES + 3) / 4;
-
-  localparam logic [1:0] ENTRY_INVALID = 2'd0;
-  localparam logic [1:0] ENTRY_PENDING = 2'd1;
-  localparam logic [1:0] ENTRY_VALID = 2'd2;
-  localparam logic [1:0] ENTRY_EMPTY = 2'd3;
+  localparam int KEY_COPIES = 4;
+  localparam int QUARTER = (TB_ENTRIES + KEY_COPIES - 1) / KEY_COPIES;
 
   // REPLAY HOLE TRACKING
   logic replay_2_q;
@@ -87,39 +83,18 @@ module tex_translate
     end
   end
 
-  // REISSUE REGISTER
-  // The address unit loads register 4 only for new requests, so a replay hole takes the queue head
-  // into these registers beside the entries instead. When the slot now in translation pops the
-  // head, the next request is taken, which lets replay holes run back to back.
-  logic         head_usable;
-  logic         next_usable;
-  tex_request_t reissue_source;
-  logic         reissue_source_valid;
-  logic         reissue_source_usable;
-  tex_request_t reissue_load;
+  // REISSUE CANDIDATES
+  // A replay hole takes both the queue head and the entry behind it at the end of cycle 4, because
+  // whether the slot now in translation pops is known too late to choose between them. The choice
+  // is made in cycle 5 from the registered pop, so reissues still run back to back. The queue
+  // shows the head as popped from the edge after a pop, so the chosen record is also its head
+  // output during cycle 5.
+  logic [30:0] head_key;
+  logic [30:0] next_key;
+  logic        reissue_clk;
 
-  assign head_usable = volume_usable[head_request.volume];
-  assign next_usable = volume_usable[next_request.volume];
-  assign reissue_source = pop ? next_request : head_request;
-  assign reissue_source_valid = pop ? next_valid : head_valid;
-  assign reissue_source_usable = pop ? next_usable : head_usable;
-
-  always_comb begin
-    reissue_load = reissue_source;
-    reissue_load.nan = reissue_source.nan | ~reissue_source_usable;
-  end
-
-  logic         reissue_present_q;
-  tex_request_t reissue_request_q;
-  logic         reissue_clk;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      reissue_present_q <= 1'b0;
-    end else begin
-      reissue_present_q <= replay_3_q & reissue_source_valid;
-    end
-  end
+  assign head_key = {head_request.volume, head_request.brick_z, head_request.brick_y, head_request.brick_x};
+  assign next_key = {next_request.volume, next_request.brick_z, next_request.brick_y, next_request.brick_x};
 
   tex_clock_gate u_gate_reissue (
     .clk         (clk),
@@ -129,121 +104,194 @@ module tex_translate
     .gated_clk   (reissue_clk)
   );
 
-  always_ff @(posedge reissue_clk) begin
-    reissue_request_q <= reissue_load;
+  logic pop_q;
+  logic head_present_q;
+  logic next_present_q;
+  logic head_nan_q;
+  logic next_nan_q;
+  logic reissue_present;
+  logic reissue_nan;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_present_q <= 1'b0;
+      next_present_q <= 1'b0;
+    end else begin
+      head_present_q <= replay_3_q & head_valid;
+      next_present_q <= replay_3_q & next_valid;
+    end
   end
 
+  always_ff @(posedge reissue_clk) begin
+    head_nan_q <= head_request.nan | ~volume_usable[head_request.volume];
+    next_nan_q <= next_request.nan | ~volume_usable[next_request.volume];
+  end
+
+  assign reissue_present = pop_q ? next_present_q : head_present_q;
+  assign reissue_nan = pop_q ? next_nan_q : head_nan_q;
+
   // LOOKUP KEYS
-  // Each copy of the key and of its select drives one quarter of the entries.
-  logic [30:0] key [4];
+  // Each copy of the key and of its one-hot select drives one quarter of the entries. The
+  // registers are kept, since synthesis would otherwise merge the copies back into one.
+  logic [30:0] key [KEY_COPIES];
 
-  for (genvar k = 0; k < 4; k++) begin : g_key
-    (* keep *) logic        select_q;
-    (* keep *) logic [30:0] reissue_key_q;
+  for (genvar k = 0; k < KEY_COPIES; k++) begin : g_key
+    logic        select_new_q;
+    logic        select_head_q;
+    logic        select_next_q;
+    logic [30:0] head_key_q;
+    logic [30:0] next_key_q;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       if (reset) begin
-        select_q <= 1'b0;
+        select_new_q <= 1'b1;
+        select_head_q <= 1'b0;
+        select_next_q <= 1'b0;
       end else begin
-        select_q <= replay_3_q;
+        select_new_q <= ~replay_3_q;
+        select_head_q <= replay_3_q & ~pop;
+        select_next_q <= replay_3_q & pop;
       end
     end
 
+    (* keep *)
     always_ff @(posedge reissue_clk) begin
-      reissue_key_q <= {reissue_source.volume, reissue_source.brick_z, reissue_source.brick_y, reissue_source.brick_x};
+      head_key_q <= head_key;
+      next_key_q <= next_key;
     end
 
-    assign key[k] = select_q ? reissue_key_q : lookup_key[k];
+    assign key[k] = ({31{select_new_q}} & lookup_key[k]) | ({31{select_head_q}} & head_key_q) | ({31{select_next_q}} & next_key_q);
   end
 
   // ENTRIES
-  logic [1:0]            entry_state_q [TB_ENTRIES];
-  logic [30:0]           entry_tag_q [TB_ENTRIES];
-  logic [TB_ENTRIES-1:0] match;
-  logic [4:0]            victim_q;
+  // The state is one-hot per entry so that the compare is gated by flops alone. A walk start
+  // reaches the victim's state and tag one edge late, and in the cycle between, the victim is
+  // masked out of the compare. The new tag is not yet compared in that cycle, which changes no
+  // outcome, because a miss and a pending hit are treated alike while a walk is in progress.
+  logic [TB_ENTRIES-1:0] pending_q;
+  logic [TB_ENTRIES-1:0] valid_q;
+  logic [TB_ENTRIES-1:0] empty_q;
+  logic [TB_ENTRIES-1:0] victim_q;
+  logic [TB_ENTRIES-1:0] walk_victim_q;
+  logic [TB_ENTRIES-1:0] evict;
+  logic [TB_ENTRIES-1:0] equal;
+  logic [30:0]           walk_key;
+  logic                  walk_start_q;
+
+  assign walk_key = head_key;
 
   for (genvar i = 0; i < TB_ENTRIES; i++) begin : g_entry
-    logic tag_load;
-    logic tag_clk;
+    logic        tag_clk;
+    logic [30:0] tag_q;
 
-    assign match[i] = (entry_state_q[i] != ENTRY_INVALID) & (entry_tag_q[i] == key[i / QUARTER]);
-    assign tag_load = walk_start & (victim_q == 5'(i));
+    assign evict[i] = walk_start_q & walk_victim_q[i];
 
     tex_clock_gate u_gate (
       .clk         (clk),
-      .enable      (tag_load),
+      .enable      (evict[i]),
       .reset       (reset),
       .test_enable (scan_en),
       .gated_clk   (tag_clk)
     );
 
-    logic [30:0] tag_q;
-
     always_ff @(posedge tag_clk) begin
-      tag_q <= key[i / QUARTER];
+      tag_q <= walk_key;
     end
 
-    assign entry_tag_q[i] = tag_q;
+    assign equal[i] = tag_q == key[i / QUARTER];
 
-    // Entry updates land on the clock edge, so the next slot sees them with no bypass.
     always_ff @(posedge clk) begin
       if (reset | invalidate_done) begin
-        entry_state_q[i] <= ENTRY_INVALID;
-      end else if (tag_load) begin
-        entry_state_q[i] <= ENTRY_PENDING;
+        pending_q[i] <= 1'b0;
+        valid_q[i] <= 1'b0;
+        empty_q[i] <= 1'b0;
+      end else if (evict[i]) begin
+        pending_q[i] <= 1'b1;
+        valid_q[i] <= 1'b0;
+        empty_q[i] <= 1'b0;
       end else if (entry_empty & (fill_slot == 5'(i))) begin
-        entry_state_q[i] <= ENTRY_EMPTY;
+        pending_q[i] <= 1'b0;
+        empty_q[i] <= 1'b1;
       end else if (last_write & (pool_write_slot == 5'(i))) begin
-        entry_state_q[i] <= ENTRY_VALID;
+        pending_q[i] <= 1'b0;
+        valid_q[i] <= 1'b1;
       end
     end
   end
 
   // HIT VECTOR
-  logic       any_match;
-  logic       hit_valid;
-  logic       hit_empty;
-  logic [4:0] hit_slot;
+  // Each quarter is reduced on its own and then the four are joined, which keeps the OR trees
+  // balanced.
+  logic [TB_ENTRIES-1:0] hit_vector;
+  logic [TB_ENTRIES-1:0] empty_vector;
+  logic [TB_ENTRIES-1:0] live_vector;
+  logic [KEY_COPIES-1:0] hit_quarter;
+  logic [KEY_COPIES-1:0] empty_quarter;
+  logic [KEY_COPIES-1:0] live_quarter;
+  logic                  hit;
+  logic                  hit_empty;
+  logic                  any_match;
+  logic [4:0]            hit_slot;
 
-  always_comb begin
-    hit_valid = 1'b0;
-    hit_empty = 1'b0;
-    hit_slot = 5'd0;
-    for (int i = 0; i < TB_ENTRIES; i++) begin
-      hit_valid = hit_valid | (match[i] & (entry_state_q[i] == ENTRY_VALID));
-      hit_empty = hit_empty | (match[i] & (entry_state_q[i] == ENTRY_EMPTY));
-      hit_slot = hit_slot | (match[i] ? 5'(i) : 5'd0);
-    end
+  assign hit_vector = equal & (valid_q | empty_q) & ~evict;
+  assign empty_vector = equal & empty_q & ~evict;
+  assign live_vector = equal & (pending_q | valid_q | empty_q) & ~evict;
+
+  for (genvar k = 0; k < KEY_COPIES; k++) begin : g_quarter
+    localparam int FIRST = k * QUARTER;
+    localparam int LAST = (FIRST + QUARTER > TB_ENTRIES) ? TB_ENTRIES - 1 : FIRST + QUARTER - 1;
+
+    (* keep *) logic hit_part;
+    (* keep *) logic live_part;
+
+    assign hit_part = |hit_vector[LAST:FIRST];
+    assign live_part = |live_vector[LAST:FIRST];
+    assign hit_quarter[k] = hit_part;
+    assign live_quarter[k] = live_part;
+    assign empty_quarter[k] = |empty_vector[LAST:FIRST];
   end
 
-  assign any_match = |match;
+  assign hit = |hit_quarter;
+  assign hit_empty = |empty_quarter;
+  assign any_match = |live_quarter;
+
+  always_comb begin
+    hit_slot = 5'd0;
+    for (int i = 0; i < TB_ENTRIES; i++) begin
+      hit_slot = hit_slot | (hit_vector[i] ? 5'(i) : 5'd0);
+    end
+  end
 
   // OUTCOME
   logic         new_request;
   logic         replay_hole;
   logic         fill_hole;
-  tex_request_t request;
+  logic         reissue;
   logic         request_nan;
-  logic         hit;
-  logic         result_d;
+  logic         walk_allowed;
+  logic         walk_start_d;
+  logic         pop_d;
   logic         push_d;
+  logic         result_d;
   logic [1:0]   result_kind_d;
+  tex_request_t request;
 
   assign new_request = in_valid & (in_slot_kind == SLOT_NEW_REQUEST);
   assign replay_hole = in_valid & (in_slot_kind == SLOT_REPLAY_HOLE);
   assign fill_hole = in_valid & (in_slot_kind == SLOT_FILL_HOLE);
-  assign request = replay_hole ? reissue_request_q : in_request;
-  assign request_nan = request.nan;
-  assign hit = hit_valid | hit_empty;
+  assign reissue = replay_hole & reissue_present;
+  assign request_nan = replay_hole ? reissue_nan : in_request.nan;
+  assign request = replay_hole ? head_request : in_request;
 
   // A reissue never pushes. It leaves the queue on a hit or when its volume is not usable, and
-  // otherwise stays at the head, starting a walk on any miss that finds the walker free.
-  assign pop = replay_hole & reissue_present_q & (request_nan | hit);
-  assign push_d = new_request & ~request_nan & ~hit;
-  assign result_d = (new_request & (request_nan | hit)) | pop;
-  assign walk_start = replay_hole & reissue_present_q & ~request_nan & ~any_match & ~walker_busy & ~invalidate_pending;
-  assign walk_slot = victim_q;
-  assign walk_request = reissue_request_q;
+  // otherwise stays at the head, starting a walk on any miss that finds the walker free. A walk
+  // decided in the previous cycle counts as busy, since the walker hears of it one cycle late.
+  assign walk_allowed = reissue & ~request_nan & ~walker_busy & ~walk_start_q & ~invalidate_pending;
+  assign walk_start_d = walk_allowed & ~any_match;
+  assign pop_d = reissue & (request_nan | hit);
+  assign push_d = new_request & ~in_request.nan & ~hit;
+  assign result_d = (new_request & (in_request.nan | hit)) | pop_d;
   assign fill_hole_taken = fill_hole;
 
   always_comb begin
@@ -256,37 +304,71 @@ module tex_translate
     end
   end
 
+  // The queue registers the pop itself and shows its head as popped from the next cycle on.
+  assign pop = pop_d;
+
   // VICTIM
   // The first invalid entry, else the next in turn. No entry is pending when a walk starts.
-  logic [4:0] rotation_q;
-  logic       victim_rotates_q;
-  logic [4:0] victim_d;
-  logic       victim_rotates_d;
+  logic [4:0]            rotation_q;
+  logic                  victim_rotates_q;
+  logic                  rotate_q;
+  logic [4:0]            victim_index_q;
+  logic [TB_ENTRIES-1:0] victim_d;
+  logic [4:0]            victim_index_d;
+  logic                  victim_rotates_d;
 
   always_comb begin
-    victim_d = rotation_q;
+    victim_index_d = rotation_q;
     victim_rotates_d = 1'b1;
     for (int i = TB_ENTRIES - 1; i >= 0; i--) begin
-      if (entry_state_q[i] == ENTRY_INVALID) begin
-        victim_d = 5'(i);
+      if (~pending_q[i] & ~valid_q[i] & ~empty_q[i]) begin
+        victim_index_d = 5'(i);
         victim_rotates_d = 1'b0;
       end
+    end
+    for (int i = 0; i < TB_ENTRIES; i++) begin
+      victim_d[i] = victim_index_d == 5'(i);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      victim_q <= 5'd0;
+      victim_q <= '0;
+      walk_victim_q <= '0;
+      victim_index_q <= 5'd0;
       victim_rotates_q <= 1'b0;
+      rotate_q <= 1'b0;
       rotation_q <= 5'd0;
     end else begin
       victim_q <= victim_d;
+      walk_victim_q <= victim_q;
+      victim_index_q <= victim_index_d;
       victim_rotates_q <= victim_rotates_d;
-      if (walk_start & victim_rotates_q) begin
+      rotate_q <= walk_start_d & victim_rotates_q;
+      if (rotate_q) begin
         rotation_q <= (rotation_q == 5'(TB_ENTRIES - 1)) ? 5'd0 : rotation_q + 5'd1;
       end
     end
   end
+
+  // WALK START
+  // The victim, the walker and the tag take the start one cycle after the decision. In that cycle
+  // the queue head is still the request that missed, because a walk start never pops.
+  logic [4:0] walk_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      walk_start_q <= 1'b0;
+      walk_slot_q <= 5'd0;
+    end else begin
+      walk_start_q <= walk_start_d;
+      walk_slot_q <= victim_index_q;
+    end
+  end
+
+  assign walk_start = walk_start_q;
+  assign walk_slot = walk_slot_q;
+  assign walk_request = head_request;
 
   // REGISTER 5
   logic result_q;
@@ -297,6 +379,7 @@ module tex_translate
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      pop_q <= 1'b0;
       result_q <= 1'b0;
       push_q <= 1'b0;
       pool_write_q <= 1'b0;
@@ -307,15 +390,16 @@ module tex_translate
       event_reissue <= 1'b0;
       event_walk <= 1'b0;
     end else begin
+      pop_q <= pop_d;
       result_q <= result_d;
       push_q <= push_d;
       pool_write_q <= fill_hole;
-      result_credit_return <= push_d | (replay_hole & ~pop);
-      replay_credit_return <= (new_request & ~push_d) | pop;
-      event_hit <= new_request & ~request_nan & hit;
+      result_credit_return <= push_d | (replay_hole & ~pop_d);
+      replay_credit_return <= (new_request & ~push_d) | pop_d;
+      event_hit <= new_request & ~in_request.nan & hit;
       event_miss <= push_d;
-      event_reissue <= pop;
-      event_walk <= walk_start;
+      event_reissue <= pop_d;
+      event_walk <= walk_start_d;
     end
   end
 

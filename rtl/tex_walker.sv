@@ -101,6 +101,7 @@ module tex_walker
   logic [39:0] base_q;
   logic [39:0] stride_y_q;
   logic [39:0] stride_z_q;
+  logic [39:0] stride_sum;
   logic [39:0] stride_sum_q;
   logic        descriptor_clk;
 
@@ -112,13 +113,22 @@ module tex_walker
     .gated_clk   (descriptor_clk)
   );
 
+  tex_prefix_adder #(
+    .WIDTH (40)
+  ) u_stride_adder (
+    .a        (stride_y_q),
+    .b        (stride_z_q),
+    .carry_in (1'b0),
+    .sum      (stride_sum)
+  );
+
   always_ff @(posedge descriptor_clk) begin
     if (state_q == SELECT) begin
       base_q <= base[volume_q];
       stride_y_q <= {8'd0, stride_y[volume_q]};
       stride_z_q <= {8'd0, stride_z[volume_q]};
     end else begin
-      stride_sum_q <= stride_y_q + stride_z_q;
+      stride_sum_q <= stride_sum;
     end
   end
 
@@ -426,7 +436,8 @@ module tex_walker
     end
   end
 
-  assign busy = state_q != IDLE;
+  // A start counts as busy in its own cycle, since translation decided it one cycle earlier.
+  assign busy = (state_q != IDLE) | walk_start;
   assign entry_empty = (state_q == DECIDE) & ~directory_entry_q[31];
 
   // INVALIDATE
@@ -435,7 +446,7 @@ module tex_walker
     if (reset) begin
       invalidate_done <= 1'b0;
     end else begin
-      invalidate_done <= invalidate_pending & (state_q == IDLE) & ~invalidate_done;
+      invalidate_done <= invalidate_pending & ~busy & ~invalidate_done;
     end
   end
 

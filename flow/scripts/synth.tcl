@@ -63,7 +63,10 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $handle "set_load 3.898"
 close $handle
-abc -D $::env(CLOCK_PERIOD_PS) {*}$liberty_args {*}$dont_use_args -constr $constraints
+# ABC aims 240 ps below the period, the wire and fan-out delay that the first placed run added to its
+# worst paths; at the full period it slowed adds back down to ripple chains to save area.
+set abc_target [expr {$::env(CLOCK_PERIOD_PS) - 240}]
+abc -D $abc_target {*}$liberty_args {*}$dont_use_args -constr $constraints
 
 # Kept RTL wires have served as mapping boundaries. Constant ones would otherwise each get a buffer
 # from one shared tie cell, so keep is dropped before the last clean-up.
