@@ -27,3 +27,13 @@ mode; hold is at FF. Area is cells and macros.
      - not run
      - 22,569
      - ``r01_trial_place.rst``
+   * - 2
+     - 0f4f0b8
+     - detailed placement
+     - -45.4
+     - -0.458
+     - not run
+     - not run
+     - not run
+     - 22,624
+     - ``r02_place.rst``

@@ -9,7 +9,7 @@ cycle on a hit, at 1.06 GHz (943 ps) at the slow corner. Misses wait in a
 The slice is flat: one level, `taipan_tex`, with 12 SRAM macros on an
 L-shaped outline.
 
-![Placed layout](runs/r01_place.png)
+![Placed layout](runs/layout.png)
 
 ## Targets and results
 
