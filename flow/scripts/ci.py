@@ -11,8 +11,8 @@ STEPS = [
     ("cases regenerated", ["bash", "-c",
         "rm -rf build/ci/cases && python3 model/gen_cases.py --output build/ci/cases > /dev/null"
         " && diff -r -q build/ci/cases tests/cases"]),
-    ("sign-off lock, design, bench, mutants", ["signoff", "run", "signoff/taipan_tex.toml",
-        "--only", "lock,design,bench,mutants", "-j", THREADS, "--out", "build/ci/signoff"]),
+    ("sign-off lock, design, bench, coverage, mutants", ["signoff", "run", "signoff/taipan_tex.toml",
+        "--only", "lock,design,bench,coverage,mutants", "-j", THREADS, "--out", "build/ci/signoff"]),
     ("flow through global placement", ["make", "ci-flow", f"THREADS={THREADS}"]),
     ("sign-off early on the placed design", ["signoff", "run", "signoff/taipan_tex.toml",
         "--early", "build/flow/global_place.odb", "-j", THREADS, "--out", "build/ci/early"]),

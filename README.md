@@ -28,7 +28,7 @@ STATUS
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model self-check, case files, sign-off of lock, design, bench and mutants, the flow through global placement, the early sign-off run and the documents |
+| `make ci` | the test command: model self-check, case files, sign-off of lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off run and the documents |
 | `make place` | synthesis, floorplan, power grid, scan, placement into `build/flow/` |
 | `make route` | clock tree, global and detailed routing |
 | `make gds` | GDS and the final layout picture |
