@@ -1,0 +1,52 @@
+Own checks seen to fail
+=======================
+
+Each check that the project writes was run once on a bad input and failed.
+The bad inputs were scratch copies outside the repository; none is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Outcome
+   * - ``flow/scripts/check_floorplan.py``
+     - a placed database with one bank turned to R180 and ``req_valid``
+       moved to the east notch edge; a missing database
+     - four FAIL lines and exit 1; exit 1
+   * - ``read_constraints`` in ``flow/scripts/checks.tcl``
+     - a copy of ``sdc/func.sdc`` naming ``result_valid``, which does not
+       exist
+     - the stage stops with "names objects that do not exist"
+   * - ``flow/checks/clock_tree.tcl``
+     - the global-route database of an older RTL, whose tree had pins over
+       100 ps
+     - FAIL at every corner, worst 207 ps
+   * - ``flow/checks/cell_mix.tcl``
+     - the hold-buffer limit set to 1%
+     - FAIL at 2.86%
+   * - ``flow/checks/utilization.tcl``
+     - the limit set to 30%; a missing database
+     - FAIL; exit 1
+   * - ``flow/checks/b0_count.py``
+     - a malformed endpoint list; the older global-route database
+     - exit 1; FAIL at 3.61% of instances against 2%
+   * - ``flow/checks/netlist_sim.py reset``
+     - a netlist copy with ``res_valid`` left undriven
+     - FAIL, the output is unknown after reset
+   * - ``flow/checks/netlist_sim.py scan``
+     - a netlist copy with one chain cut after 18 flops
+     - FAIL in the chain trace and in the shift simulation
+   * - ``model/test_model.py``
+     - eight model copies, each with one change (divide constant, rounding,
+       lerp truncation, FP16 shift, clamp shift, swapped lanes, the
+       zero-weight rule, the 2^40 wrap)
+     - exit 1 on each
+   * - ``model/murphi/Makefile``
+     - model copies with the first-miss walk rule, a reissue miss that keeps
+       its credit, and a duplicate push; a time limit of 5 s
+     - a violated invariant or liveness property in each; a time-out failure
+   * - the bench
+     - a corrupted expected value, a short ``req.hex``, a missing case folder,
+       an unknown test
+     - BENCH FAIL in each
