@@ -992,3 +992,35 @@ The last pool write and the head's reissue cannot be seen at the ports, so
 the invalidate sweep is placed relative to the last fill beat. Fill cost is
 bounded from admission stalls, which do not tell fill holes from replay
 holes. Results of the runs are in the run records.
+
+Sign-off
+--------
+
+The sign-off command installed on the machine judges the block from
+``signoff/taipan_tex.toml``, which includes the locked limits. It runs the
+bench on the RTL and on the netlists, coverage and mutants, equivalence,
+crossings, setup and hold in both modes at SS, TT and FF with extracted
+parasitics, placement, routing, the power grid, static IR drop, DRC and LVS.
+The block is flat, so flat timing across a hierarchy has nothing to judge.
+
+The project's own scripts cover what the command does not measure. Each
+reads the final layout or netlist and fails when it cannot read what it
+needs.
+
+- ``flow/checks/clock_tree.tcl``: the slew at every pin of the clock trees
+  (buffers, gates and clock pins) at each corner and mode against 100 ps, and
+  the skew and insertion delay, which the command counts only at one level's
+  registers.
+- ``flow/checks/cell_mix.tcl``: hold-buffer area as a share of cell area
+  (6%), where the hold buffers landed, and the SLVT share of cells (28%).
+- ``flow/checks/utilization.tcl``: cells and macros over the L-shaped core
+  (52% at RTL freeze).
+- ``flow/checks/b0_margin.tcl`` and ``b0_count.py``: hold slack at the macro
+  inputs at FF with 10 ps of uncertainty, and the count of instances that
+  revision B0 would touch (nets over 130 ps, hold endpoints short at 10 ps)
+  against 2% of instances.
+- ``flow/checks/netlist_sim.py``: a four-state Icarus simulation of the final
+  netlist in which no control output is unknown after reset, and a shift
+  simulation through every scan chain.
+- ``flow/scripts/check_floorplan.py``: utilization, keep-outs, pin sides,
+  macro orientation, routing layers and chains, also run in CI.
