@@ -311,9 +311,10 @@ of the reissue. A head whose volume is not usable completes as quiet NaN and
 leaves the queue, with no walk and no memory request. Otherwise a miss starts
 a walk, which goes through these steps:
 
-#. The victim is the first invalid entry, else the next entry in round-robin
-   order. It is never a pending entry, and it turns pending with the new tag
-   on the edge at which the walk starts.
+#. The victim is the lowest-numbered invalid entry, else the entry at the
+   round-robin pointer, which starts at entry 0 after reset and steps only
+   when it has chosen a victim. It is never a pending entry, and it turns
+   pending with the new tag on the edge after the walk starts.
 #. The directory entry's address is computed as in the interface
    specification (section Directory), over a few cycles.
 #. The walk cache is looked up. On a walk-cache miss the walker requests the

@@ -608,10 +608,19 @@ module taipan_tex_tb;
   int  both_reset_edges = 0;
   int  axi_reset_edges = 0;
   bit  enable_possible = 1'b0;          // CONTROL.ENABLE may be 1
+  int  resets_met_ready = 0;            // core resets whose first edge found req_ready high
 
   always @(posedge clk) begin
     core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
     both_reset_edges <= (rst_n || axi_rst_n) ? 0 : both_reset_edges + 1;
+
+    // req_ready is a register, so only the edge that first samples rst_n low may still see it high
+    if (!rst_n && core_reset_edges == 0 && req_ready) begin
+      resets_met_ready++;
+    end
+    if (core_reset_edges >= 1 && req_ready) begin
+      fail($sformatf("req_ready high at edge %0d of a core reset", core_reset_edges + 1));
+    end
     if (core_reset_edges >= CORE_RESET_CYCLES - 1) begin
       if (req_ready || res_valid) begin
         fail($sformatf("req_ready %b res_valid %b after %0d cycles of core reset", req_ready, res_valid, core_reset_edges + 1));
@@ -1579,6 +1588,7 @@ module taipan_tex_tb;
     int          target;
     int          beat_positions [7] = '{0, 1, 7, 8, 20, 40, 63};
     int          waited;
+    int          met_ready;
     logic [31:0] size;
 
     start_case("misses");
@@ -1595,6 +1605,14 @@ module taipan_tex_tb;
     end
     wait_quiet();
     traffic_after_reset("core reset in mid-traffic", 0, 1'b0);
+
+    // req_ready open at the first edge of a core reset
+    met_ready = resets_met_ready;
+    pulse_reset(1'b1, 1'b0, CORE_RESET_CYCLES);
+    if (resets_met_ready == met_ready) begin
+      fail("core reset test: req_ready was already low at the first edge of the reset");
+    end
+    recover_core("core reset with req_ready high", 1);
 
     // during a directory-line fill
     invalidate();
@@ -1826,6 +1844,70 @@ module taipan_tex_tb;
     end
   endtask
 
+  // VICTIM ORDER
+  // A walk takes the first invalid entry, else the next entry in round robin from entry 0 after reset.
+  // Five walks into invalid entries come first, so a pointer that they moved would start at entry 5.
+  task automatic run_victim_order();
+    logic [31:0] counter [8];
+    logic [31:0] info;
+    int          entries;
+    int          partial;
+
+    read_register(INFO, info);
+    entries = int'(info[5:0]);
+    partial = 5;
+
+    // partial fill, then invalidate
+    for (int i = 0; i < partial; i++) begin
+      enqueue(present_brick(i));
+    end
+    wait_quiet();
+    invalidate();
+
+    // every entry filled in order, then one brick more
+    for (int i = 0; i < entries; i++) begin
+      enqueue(present_brick(i));
+    end
+    wait_quiet();
+    clear_counters();
+    enqueue(present_brick(entries));
+    wait_quiet();
+    check_counters("victim order, first eviction", counter);
+    if (counter[MISSES] != 1 || counter[WALKS] != 1) begin
+      fail($sformatf("victim order: brick %0d gave %0d misses and %0d walks", entries, counter[MISSES], counter[WALKS]));
+    end
+
+    // the first eviction took entry 0
+    clear_counters();
+    enqueue(present_brick(0));
+    wait_quiet();
+    check_counters("victim order, brick of entry 0", counter);
+    if (counter[MISSES] != 1 || counter[WALKS] != 1) begin
+      fail($sformatf("victim order with %0d entries: the brick evicted from entry 0 gave %0d misses and %0d walks", entries,
+                     counter[MISSES], counter[WALKS]));
+    end
+
+    // the second eviction took entry 1, and every other brick stayed
+    clear_counters();
+    for (int i = 2; i <= entries; i++) begin
+      enqueue(present_brick(i));
+    end
+    enqueue(present_brick(0));
+    wait_quiet();
+    check_counters("victim order, resident bricks", counter);
+    if (counter[MISSES] != 0 || counter[WALKS] != 0) begin
+      fail($sformatf("victim order: resident bricks gave %0d misses and %0d walks", counter[MISSES], counter[WALKS]));
+    end
+    clear_counters();
+    enqueue(present_brick(1));
+    wait_quiet();
+    check_counters("victim order, brick of entry 1", counter);
+    if (counter[MISSES] != 1 || counter[WALKS] != 1) begin
+      fail($sformatf("victim order: the brick evicted from entry 1 gave %0d misses and %0d walks", counter[MISSES], counter[WALKS]));
+    end
+    invalidate();
+  endtask
+
   // RUN: INVALIDATE
   task automatic run_invalidate();
     logic [31:0] counter [8];
@@ -1838,6 +1920,7 @@ module taipan_tex_tb;
 
     start_case("misses");
     memory_timing(2, 2, 100, 100);
+    run_victim_order();
 
     // INVALIDATE reads 1 until the walk ends
     target = present_brick(0);
