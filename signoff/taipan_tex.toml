@@ -35,3 +35,13 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and are stitched into chains after placement; scan_out is tied low in the RTL"
+
+# POWER
+# Feed points are the chip's bump sites, on a 40 um grid along the M9 straps of each rail.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+sources.VDD = [["M9", 7.08, 20.0], ["M9", 7.08, 60.0], ["M9", 7.08, 100.0], ["M9", 7.08, 140.0], ["M9", 7.08, 180.0], ["M9", 7.08, 220.0], ["M9", 47.08, 20.0], ["M9", 47.08, 60.0], ["M9", 47.08, 100.0], ["M9", 47.08, 140.0], ["M9", 47.08, 180.0], ["M9", 47.08, 220.0], ["M9", 87.08, 20.0], ["M9", 87.08, 60.0], ["M9", 87.08, 100.0], ["M9", 87.08, 140.0], ["M9", 87.08, 180.0], ["M9", 87.08, 220.0], ["M9", 127.08, 20.0], ["M9", 127.08, 60.0], ["M9", 127.08, 100.0], ["M9", 167.08, 20.0], ["M9", 167.08, 60.0], ["M9", 167.08, 100.0], ["M9", 207.08, 20.0], ["M9", 207.08, 60.0], ["M9", 207.08, 100.0]]
+sources.VSS = [["M9", 5.08, 20.0], ["M9", 5.08, 60.0], ["M9", 5.08, 100.0], ["M9", 5.08, 140.0], ["M9", 5.08, 180.0], ["M9", 5.08, 220.0], ["M9", 45.08, 20.0], ["M9", 45.08, 60.0], ["M9", 45.08, 100.0], ["M9", 45.08, 140.0], ["M9", 45.08, 180.0], ["M9", 45.08, 220.0], ["M9", 85.08, 20.0], ["M9", 85.08, 60.0], ["M9", 85.08, 100.0], ["M9", 85.08, 140.0], ["M9", 85.08, 180.0], ["M9", 85.08, 220.0], ["M9", 125.08, 20.0], ["M9", 125.08, 60.0], ["M9", 125.08, 100.0], ["M9", 165.08, 20.0], ["M9", 165.08, 60.0], ["M9", 165.08, 100.0], ["M9", 205.08, 20.0], ["M9", 205.08, 60.0], ["M9", 205.08, 100.0]]
