@@ -1,5 +1,5 @@
 # BACK-END SETTINGS
-HOLD_MARGIN_PS ?= 5
+HOLD_MARGIN_PS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 CHECK_REPORTS := $(FLOW_BUILD)/checks
@@ -26,7 +26,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
 # GLOBAL ROUTE
 # The congestion map is drawn even when the overflow check fails, and the failure is kept.
 $(FLOW_BUILD)/grt.stamp: $(FLOW_BUILD)/cts.odb FORCE
-	$(call content_stamp,$(FLOW_BUILD)/cts.odb $(SCRIPTS)/grt.tcl $(BACKEND_COMMON),)
+	$(call content_stamp,$(FLOW_BUILD)/cts.odb $(SCRIPTS)/grt.tcl $(BACKEND_COMMON),$(HOLD_MARGIN_PS))
 
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.stamp
 	@rm -f $(FLOW_BUILD)/grt.failed

@@ -17,6 +17,10 @@ set_clock_uncertainty -hold 25 -from [get_clocks axi_clk] -to [get_clocks clk]
 # shift paths are repaired for hold in the same session.
 if {!([info exists ::scan_en_free] && $::scan_en_free)} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Flow only: scan_en changes while the clocks are stopped between shift and capture, so it has no
+  # setup requirement at the functional period. Timed here, it drew 1.1 ns of buffers across all flops.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

@@ -33,62 +33,174 @@ foreach inst [$block getInsts] {
 }
 puts "detached [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins"
 
+# CLOCK PORT BUFFERS
+# The SDC drives every input with a BUFx2, the clock ports included. Left alone, that cell drives the
+# wire from the west edge to the tree root (about 75 ps and a 165 ps slew at the root). Each clock port
+# gets a BUFx16f at its pin, so the port net stays a few microns long.
+set core [$block getCoreArea]
+set port_buffers {}
+foreach port {clk axi_clk} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${port}_port_buffer]
+  set root_net [odb::dbNet_create $block ${port}_root]
+  $root_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $root_net
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  $buffer setLocation [expr {max($pin_x, [$core xMin])}] $pin_y
+  $buffer setPlacementStatus PLACED
+  dict set port_buffers $port $buffer
+}
+
+# CLOCK GATE PLACEMENT
+# The tree builder places each gated branch's root buffer at the centre of its registers, and an ICGx1
+# left where the placer put it drives that buffer over 30 um or more (GCLK slews up to 165 ps). Each
+# gate moves to the centre of its registers, so it drives its branch root from next door. Its enable
+# net grows by the same distance, and setup repair below covers that path.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$count} continue
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  incr gates_moved
+}
+puts "moved $gates_moved clock gates to the centre of their registers"
+
 # CLOCK TREE
+# BUFx12 and BUFx16f only, in clusters of up to 30 registers within 60 um, so a leaf BUFx12 drives
+# about 30 fF. Weaker buffers and clusters of 16 gave deeper gated branches and a later common target
+# for the latency balancing.
 repair_clock_inverters
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_buffer BUFx12_ASAP7_75t_L \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# CLOCK BALANCE
-# The two clocks are synchronous, but each gets its own tree and the core tree is far deeper. A chain
-# of buffers ahead of the AXI root brings its mean register arrival to the core's at the slow corner,
-# since every AXI to core path would otherwise miss hold by the difference.
-proc mean_gap {} {
-  return [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival axi_clk slow]}]
+# AXI CLOCK TRUNK
+# The AXI registers sit beside their port, so their own tree is two levels deep, while the core
+# registers are reached through the gate tree, a clock gate and the gated branch. A trunk of BUFx16f
+# runs from the AXI port buffer out to the core tree's root and back to the AXI tree's root, with a
+# buffer at every equal step, instead of a stack of buffers at one spot. The stage count is set from
+# the gap between the two mean register arrivals at the slow corner, and the gap at the fast corner
+# is printed as a check. Note that these are placement estimates: after global routing the core tree
+# came out about 50 ps slower than the trunk.
+proc mean_gap {corner} {
+  return [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival axi_clk $corner]}]
 }
-
-set axi_port_net [[$block findBTerm axi_clk] getNet]
-set axi_root [[lindex [$axi_port_net getITerms] 0] getInst]
-lassign [$axi_root getLocation] root_x root_y
-set balance_count 0
-for {set round 0} {$round < 3} {incr round} {
-  set gap [mean_gap]
-  set count [expr {int(round($gap / 27.0))}]
-  if {$count <= 0} break
-  for {set k 0} {$k < $count} {incr k} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] axi_clock_balance_$balance_count]
-    set net [odb::dbNet_create $block axi_clock_balance_$balance_count]
-    $net setSigType CLOCK
-    set root_input [$axi_root findITerm A]
-    set feed [$root_input getNet]
-    $root_input disconnect
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $root_input connect $net
-    $buffer setLocation $root_x $root_y
-    $buffer setPlacementStatus PLACED
-    incr balance_count
-  }
-  estimate_parasitics -placement
-}
-puts [format "axi_clk balance: %d buffers, core minus AXI mean arrival %.1f ps" $balance_count [mean_gap]]
-
-# EARLY SRAM BRANCHES
-# Each macro gets a buffer of its own, fed from the tree path of the nearest leaf buffer of the
-# register tree. It starts on that leaf buffer's input net and moves one level up or down a round
-# until the pin arrives about early_ps before the mean register arrival at the slow corner. The
-# macros then meet their 50 ps hold without delay cells and gain read time. The buffer sits at the
-# tapped net's pin nearest the macro, so that the tree sees a short stub and the buffer drives the
-# branch wire. A level whose nearest pin lies over 60 um away is not taken.
-set early_ps 40.0
-set sram_buffer BUFx12_ASAP7_75t_L
 
 proc dbu_to_um {value} {
   return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
+
+proc trunk_point {from to distance} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  if {$length == 0} {
+    return $from
+  }
+  set fraction [expr {double($distance) / $length}]
+  return [list [expr {round($from_x + ($to_x - $from_x) * $fraction)}] [expr {round($from_y + ($to_y - $from_y) * $fraction)}]]
+}
+
+set core_root ""
+foreach iterm [[[[dict get $port_buffers clk] findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set core_root [$iterm getInst]
+  }
+}
+set axi_feed [[[dict get $port_buffers axi_clk] findITerm Y] getNet]
+set axi_root_input ""
+foreach iterm [$axi_feed getITerms] {
+  if {[$iterm isInputSignal]} {
+    set axi_root_input $iterm
+  }
+}
+set trunk_start [[dict get $port_buffers axi_clk] getLocation]
+set trunk_turn [$core_root getLocation]
+set trunk_end [[$axi_root_input getInst] getLocation]
+set out_length [expr {abs([lindex $trunk_turn 0] - [lindex $trunk_start 0]) + abs([lindex $trunk_turn 1] - [lindex $trunk_start 1])}]
+set back_length [expr {abs([lindex $trunk_end 0] - [lindex $trunk_turn 0]) + abs([lindex $trunk_end 1] - [lindex $trunk_turn 1])}]
+
+set trunk_buffers {}
+proc build_trunk {count} {
+  global block axi_feed axi_root_input trunk_buffers trunk_start trunk_turn trunk_end out_length back_length
+  $axi_root_input disconnect
+  foreach buffer $trunk_buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  set trunk_buffers {}
+  set feed $axi_feed
+  set step [expr {double($out_length + $back_length) / ($count + 1)}]
+  for {set k 1} {$k <= $count} {incr k} {
+    set distance [expr {$k * $step}]
+    if {$distance <= $out_length} {
+      lassign [trunk_point $trunk_start $trunk_turn $distance] x y
+    } else {
+      lassign [trunk_point $trunk_turn $trunk_end [expr {$distance - $out_length}]] x y
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] axi_clock_trunk_$k]
+    set net [odb::dbNet_create $block axi_clock_trunk_$k]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend trunk_buffers $buffer
+    set feed $net
+  }
+  $axi_root_input connect $feed
+  estimate_parasitics -placement
+}
+
+set gap [mean_gap slow]
+set stage_ps 40.0
+set count 0
+for {set round 0} {$round < 4} {incr round} {
+  set next [expr {max(0, $count + int(round($gap / $stage_ps)))}]
+  if {$next == $count} break
+  set before $gap
+  build_trunk $next
+  set gap [mean_gap slow]
+  if {$next != $count && $before != $gap} {
+    set stage_ps [expr {max(15.0, ($before - $gap) / ($next - $count))}]
+  }
+  set count $next
+}
+puts [format "axi_clk trunk: %d stages over %.0f um, core minus AXI mean arrival %.1f ps slow, %.1f ps fast" \
+  $count [dbu_to_um [expr {$out_length + $back_length}]] $gap [mean_gap fast]]
+
+# EARLY SRAM BRANCHES
+# Each macro gets a buffer of its own on an ungated net of the tree: the gate tree, the free register
+# tree or a delay buffer's net, never a branch behind a clock gate. Of the nets with a pin within
+# 60 um of the macro's clock pin, the buffer taps the one whose arrival brings the macro closest to
+# early_ps before the mean register arrival at the slow corner. The macros then meet their 50 ps hold
+# without delay cells and gain read time. The buffer sits at the tapped net's pin nearest the macro,
+# so that the tree sees a short stub and the buffer drives the branch wire.
+set early_ps 40.0
+set reach_um 60.0
+set sram_buffer BUFx12_ASAP7_75t_L
 
 proc pin_arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
@@ -120,139 +232,126 @@ proc move_branch {buffer net x y} {
   $buffer setLocation $pin_x $pin_y
 }
 
-# Tree buffers that drive register clock pins.
-proc leaf_buffers {root} {
-  set leaves {}
+# Nets driven by tree buffers, from the clock port down to the clock gates and the free registers.
+proc ungated_nets {root} {
+  set nets {}
   set pending [list $root]
   set seen [dict create $root 1]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    if {[$net getFirstOutput] ne "NULL"} {
+      lappend nets $net
+    }
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isSequential] && [$net getFirstOutput] ne "NULL"} {
-        dict set leaves [[$net getFirstOutput] getInst] 1
-        continue
-      }
-      if {![is_tree_buffer $inst]} continue
-      set next [[$inst findITerm Y] getNet]
+      if {![$iterm isInputSignal] || ![is_tree_buffer [$iterm getInst]]} continue
+      set next [[[$iterm getInst] findITerm Y] getNet]
       if {$next eq "NULL" || [dict exists $seen $next]} continue
       dict set seen $next 1
       lappend pending $next
     }
   }
-  return [dict keys $leaves]
+  return $nets
 }
 
-# Nets from a leaf buffer's output up to the tree root, leaf first.
-proc tree_path {leaf} {
-  set path [list [[$leaf findITerm Y] getNet]]
-  set inst $leaf
-  while {1} {
-    set net [[$inst findITerm A] getNet]
-    lappend path $net
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} break
-    set inst [$driver getInst]
+# The tap for one macro, given the delay its branch adds after the tapped net.
+proc choose_tap {candidates x y mean branch_ps} {
+  global early_ps reach_um
+  set best ""
+  set best_error inf
+  foreach net $candidates {
+    if {[lindex [nearest_pin $net $x $y] 0] > $reach_um} continue
+    set error [expr {abs($mean - [pin_arrival [$net getFirstOutput]] - $branch_ps - $early_ps)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
   }
-  return $path
+  return $best
 }
 
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+set candidates {}
 set branches {}
-set leaves_of {}
 set index 0
 foreach {iterm root} $sram_clock_pins {
   set inst [$iterm getInst]
   set clock [[lindex [$root getBTerms] 0] getName]
-  if {![dict exists $leaves_of $clock]} {
-    dict set leaves_of $clock [leaf_buffers $root]
+  if {$clock ne "clk"} {
+    error "macro [$inst getName] is clocked by $clock, and the early branches are set against clk"
   }
-
+  if {![llength $candidates]} {
+    set candidates [ungated_nets $root]
+  }
   lassign [$iterm getAvgXY] found x y
-
-  set nearest ""
-  set nearest_distance inf
-  foreach leaf [dict get $leaves_of $clock] {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
+  set tap [choose_tap $candidates $x $y $mean 30.0]
+  if {$tap eq ""} {
+    error "no ungated clock net has a pin within $reach_um um of [$inst getName]"
   }
-  if {$nearest eq ""} {
-    error "no leaf buffer of $clock to feed [$inst getName]"
-  }
-  set path [tree_path $nearest]
-
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] sram_clock_buffer_$index]
   set branch [odb::dbNet_create $block sram_clock_$index]
   $branch setSigType CLOCK
   [$buffer findITerm Y] connect $branch
   $iterm connect $branch
-  move_branch $buffer [lindex $path 1] $x $y
+  move_branch $buffer $tap $x $y
   $buffer setPlacementStatus PLACED
-  lappend branches [list $iterm $clock $buffer $path 1 $x $y]
+  lappend branches [list $iterm $clock $buffer $x $y]
   incr index
 }
 
-# Each round measures every branch at its level and moves it one level toward the target, to a level
-# not yet tried. Each branch then takes the level whose measured arrival came closest.
-set tried {}
-for {set round 0} {$round < 5} {incr round} {
-  estimate_parasitics -placement
-  set moved 0
-  set next_branches {}
-  foreach branch $branches {
-    lassign $branch iterm clock buffer path level x y
-    set early [expr {[mean_clock_arrival $clock slow] - [pin_arrival $iterm]}]
-    dict set tried [$buffer getName] $level $early
-    set new_level $level
-    if {$early < $early_ps - 10.0} {
-      set new_level [expr {$level + 1}]
-    } elseif {$early > $early_ps + 15.0} {
-      set new_level [expr {$level - 1}]
-    }
-    if {$new_level < 0 || $new_level >= [llength $path] || [dict exists $tried [$buffer getName] $new_level] ||
-        [lindex [nearest_pin [lindex $path $new_level] $x $y] 0] > 60.0} {
-      set new_level $level
-    }
-    if {$new_level != $level} {
-      move_branch $buffer [lindex $path $new_level] $x $y
-      incr moved
-    }
-    lappend next_branches [list $iterm $clock $buffer $path $new_level $x $y]
+# The first choice assumes 30 ps for each branch. Each branch's own delay is then measured and its tap
+# chosen again with it.
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+set moved 0
+foreach branch $branches {
+  lassign $branch iterm clock buffer x y
+  set tapped [[$buffer findITerm A] getNet]
+  set branch_ps [expr {[pin_arrival $iterm] - [pin_arrival [$tapped getFirstOutput]]}]
+  set tap [choose_tap $candidates $x $y $mean $branch_ps]
+  if {$tap ne $tapped} {
+    move_branch $buffer $tap $x $y
+    incr moved
   }
-  set branches $next_branches
-  if {!$moved} break
+}
+if {$moved} {
+  estimate_parasitics -placement
 }
 
-set settled 0
+# Each branch then takes the buffer size whose arrival comes closest to the target. That trims the
+# step of one tree level (about 40 ps) to a few picoseconds.
+set branch_sizes {}
+foreach size {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+  foreach branch $branches {
+    [lindex $branch 2] swapMaster [[ord::get_db] findMaster $size]
+  }
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  foreach branch $branches {
+    lassign $branch iterm clock buffer
+    dict set branch_sizes [$buffer getName] $size [expr {$mean - [pin_arrival $iterm]}]
+  }
+}
 foreach branch $branches {
-  lassign $branch iterm clock buffer path level x y
-  set best $level
-  dict for {candidate early} [dict get $tried [$buffer getName]] {
-    if {abs($early - $early_ps) < abs([dict get $tried [$buffer getName] $best] - $early_ps)} {
-      set best $candidate
+  set buffer [lindex $branch 2]
+  set best ""
+  dict for {size early} [dict get $branch_sizes [$buffer getName]] {
+    if {$best eq "" || abs($early - $early_ps) < abs([dict get $branch_sizes [$buffer getName] $best] - $early_ps)} {
+      set best $size
     }
   }
-  if {$best != $level} {
-    move_branch $buffer [lindex $path $best] $x $y
-    incr settled
-  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
 }
-if {$settled} {
-  estimate_parasitics -placement
-}
+estimate_parasitics -placement
 
 set sram_report [open $reports/cts_sram_clock.txt w]
+set mean [mean_clock_arrival clk slow]
 foreach branch $branches {
   lassign $branch iterm clock buffer
-  set mean [mean_clock_arrival $clock slow]
-  puts $sram_report [format "%-48s %-8s arrival %6.1f ps, %5.1f ps before the register mean, tap %s" \
+  puts $sram_report [format "%-48s %-8s arrival %6.1f ps, %5.1f ps before the register mean, tap %s, %s" \
     [[$iterm getInst] getName] $clock [pin_arrival $iterm] [expr {$mean - [pin_arrival $iterm]}] \
-    [[[$buffer findITerm A] getNet] getName]]
+    [[[$buffer findITerm A] getNet] getName] [[$buffer getMaster] getName]]
 }
 close $sram_report
 global_connect
@@ -268,8 +367,21 @@ write_report $reports/cts_before_repair.txt {
   report_worst_slack -min
 }
 
-set hold_margin_ps $::env(HOLD_MARGIN_PS)
+# Signal slew is repaired to 130 ps rather than the SDC's 180 ps, because revision B0 lowers the limit
+# to 130 ps on this database with the tree frozen and few instances free to change.
+set_max_transition 130 [current_design]
+repair_design -slew_margin 10
+set_max_transition 180 [current_design]
+
+# Setup is repaired with scan_en held at 0, as in functional mode. Left free, scan_en has to reach
+# 9,800 scan enables through a buffer tree of about 1 ns within its 470 ps budget, and those paths
+# only count in shift mode at 10 ns. Hold repair runs with scan_en free again, so that the shift
+# paths get their hold buffers too.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+
+set hold_margin_ps $::env(HOLD_MARGIN_PS)
 set before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
 puts "hold repair added [expr {[llength [$block getInsts]] - $before_hold}] instances"
@@ -283,6 +395,8 @@ check_supplies
 estimate_parasitics -placement
 
 # REPORTS
+# The reports show functional mode.
+set_case_analysis 0 [get_ports scan_en]
 write_report $reports/cts_timing.txt {
   report_clock_skew
   foreach corner {slow fast} {

@@ -27,8 +27,27 @@ set_global_routing_layer_adjustment M5-M7 0.20
 # Congestion is allowed here so that the map and the report are written; the overflow check below stops the flow.
 tee -variable routing_log [list global_route -congestion_iterations 100 \
   -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose]
+
+# REPAIR ON ROUTED ESTIMATES
+# Hold was repaired at the tree step on placement estimates, which left many endpoints within a
+# picosecond or two of the margin. The routed estimates move them by a few picoseconds either way,
+# so hold and then setup are repaired again here, and only the changed nets are rerouted.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set before_repair [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_last_gasp
+puts "routed repair added [expr {[llength [[ord::get_db_block] getInsts]] - $before_repair}] instances"
+global_connect
+detailed_placement
+check_placement -verbose
+tee -variable incremental_log [list global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $reports/grt_congestion.rpt]
+
+# The incremental route prints its own overflow table, which replaces the first one.
 set overflow -1
-foreach line [split $routing_log \n] {
+foreach line [split "$routing_log\n$incremental_log" \n] {
   if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} [string trim $line] -> max_horizontal max_vertical total]} {
     set overflow $total
   }
@@ -47,6 +66,7 @@ if {$antenna_violations > 0} {
 }
 
 # REPORTS
+# scan_en is still held at 0 from the setup repair, so the reports show functional mode.
 estimate_parasitics -global_routing
 write_report $reports/grt_timing.txt {
   report_clock_skew
