@@ -37,3 +37,23 @@ mode; hold is at FF. Area is cells and macros.
      - not run
      - 22,624
      - ``r02_place.rst``
+   * - 3
+     - af08f4b (scripts), 0f4f0b8 (RTL)
+     - global route
+     - -217 (``scan_en`` at 0)
+     - -8.6
+     - -7.9
+     - 0
+     - not run
+     - 23,297
+     - ``r03_cts_grt.rst``
+   * - 4
+     - b1966ff (scripts), 0f4f0b8 (RTL)
+     - global route
+     - -149
+     - -1.6
+     - -18.3
+     - 0
+     - not run
+     - not measured
+     - ``r04_cts_grt.rst``
