@@ -122,33 +122,49 @@ module tex_address_unit
     end
   end
 
-  logic [10:0] scale_1 [3];  // size - 1
-  logic        usable_1;
+  // SCALE AND BOOTH DIGITS PER VOLUME
+  // Every volume's size - 1 is kept here a cycle behind its descriptor, like the usable bit, and
+  // radix-4 Booth coded ahead of the volume select, so the multiplier in cycle 3 sums six rows.
+  logic [10:0] scale_q [16][3];  // size - 1
+  logic [5:0]  volume_negative [16][3];
+  logic [5:0]  volume_one [16][3];
+  logic [5:0]  volume_two [16][3];
 
-  assign scale_1[0] = size_x[volume_1] - 11'd1;
-  assign scale_1[1] = size_y[volume_1] - 11'd1;
-  assign scale_1[2] = size_z[volume_1] - 11'd1;
-  assign usable_1 = volume_usable[volume_1];
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 16; v++) begin
+      scale_q[v][0] <= size_x[v] - 11'd1;
+      scale_q[v][1] <= size_y[v] - 11'd1;
+      scale_q[v][2] <= size_z[v] - 11'd1;
+    end
+  end
 
-  // The scale is radix-4 Booth coded here, so the multiplier in cycle 3 sums six rows.
+  for (genvar v = 0; v < 16; v++) begin : g_volume
+    for (genvar a = 0; a < 3; a++) begin : g_booth
+      logic [13:0] padded;
+
+      assign padded = {2'b00, scale_q[v][a], 1'b0};
+
+      for (genvar j = 0; j < 6; j++) begin : g_digit
+        logic [2:0] bits;
+
+        assign bits = padded[2 * j +: 3];
+        assign volume_negative[v][a][j] = bits[2] & ~(bits[1] & bits[0]);
+        assign volume_one[v][a][j] = bits[1] ^ bits[0];
+        assign volume_two[v][a][j] = (bits == 3'b100) | (bits == 3'b011);
+      end
+    end
+  end
+
+  // VOLUME SELECT
   logic [5:0] booth_negative_1 [3];
   logic [5:0] booth_one_1 [3];
   logic [5:0] booth_two_1 [3];
+  logic       usable_1;
 
-  for (genvar a = 0; a < 3; a++) begin : g_booth
-    logic [13:0] padded;
-
-    assign padded = {2'b00, scale_1[a], 1'b0};
-
-    for (genvar j = 0; j < 6; j++) begin : g_digit
-      logic [2:0] bits;
-
-      assign bits = padded[2 * j +: 3];
-      assign booth_negative_1[a][j] = bits[2] & ~(bits[1] & bits[0]);
-      assign booth_one_1[a][j] = bits[1] ^ bits[0];
-      assign booth_two_1[a][j] = (bits == 3'b100) | (bits == 3'b011);
-    end
-  end
+  assign booth_negative_1 = volume_negative[volume_1];
+  assign booth_one_1 = volume_one[volume_1];
+  assign booth_two_1 = volume_two[volume_1];
+  assign usable_1 = volume_usable[volume_1];
 
   logic [24:0] fraction_2 [3];
   logic        nan_2;

@@ -24,6 +24,25 @@ module tex_pool (
   output logic [15:0]  bank_voxel [8]  // register 7
 );
 
+  // BEAT STAGING
+  // A beat's handshake settles too late in the cycle to drive a clock gate, so every beat is staged
+  // for one cycle and written into its bank's register from there. The fill hole that reads a word
+  // comes several cycles after the word's last beat, so the extra cycle costs nothing.
+  logic [127:0] beat_data_q;
+  logic [7:0]   beat_load_q;
+
+  always_ff @(posedge clk) begin
+    beat_data_q <= fill_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_load_q <= 8'd0;
+    end else begin
+      beat_load_q <= fill_beat_load ? 8'd1 << fill_beat_bank : 8'd0;
+    end
+  end
+
   for (genvar n = 0; n < 8; n++) begin : g_bank
     // CORNER POSITION
     // The bank's corner on an axis is offset or offset + 1, whichever has the bank's parity.
@@ -40,22 +59,20 @@ module tex_pool (
     assign lane = {half_y[0], half_x};
 
     // WRITE REGISTER
-    logic         load;
     logic         clk_write;
     logic [127:0] write_word;
 
-    assign load = fill_beat_load & (fill_beat_bank == 3'(n));
-
+    // The write registers carry no reset, so the gate need not open in reset.
     tex_clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (load),
-      .reset       (reset),
+      .enable      (beat_load_q[n]),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (clk_write)
     );
 
     always_ff @(posedge clk_write) begin
-      write_word <= fill_data;
+      write_word <= beat_data_q;
     end
 
     // BANK

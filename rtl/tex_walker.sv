@@ -259,25 +259,36 @@ module tex_walker
   end
 
   // DIRECTORY LINE AND ENTRY
-  logic        line_load;
+  logic        line_wait_q;
   logic        line_clk;
   logic        entry_load;
   logic        entry_clk;
   logic [31:0] directory_entry_q;
 
-  assign line_load = (state_q == LINE_WAIT) & beat_accept;
   assign entry_load = ((state_q == CACHE_CHECK) & cache_hit) | (state_q == LINE_WRITE);
+
+  // The beat handshake settles too late for a clock gate, so the line gate opens for every cycle
+  // of the wait and the accept alone steers a hold mux. The line register carries no reset.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_wait_q <= 1'b0;
+    end else begin
+      line_wait_q <= state_d == LINE_WAIT;
+    end
+  end
 
   tex_clock_gate u_gate_line (
     .clk         (clk),
-    .enable      (line_load),
-    .reset       (reset),
+    .enable      (line_wait_q),
+    .reset       (1'b0),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );
 
   always_ff @(posedge line_clk) begin
-    line_q <= fill_data;
+    if (beat_accept) begin
+      line_q <= fill_data;
+    end
   end
 
   tex_clock_gate u_gate_entry (
