@@ -267,8 +267,9 @@ module tex_walker
 
   assign entry_load = ((state_q == CACHE_CHECK) & cache_hit) | (state_q == LINE_WRITE);
 
-  // The beat handshake settles too late for a clock gate, so the line gate opens for every cycle
-  // of the wait and the accept alone steers a hold mux. The line register carries no reset.
+  // The beat handshake settles too late for a clock gate or a hold mux, so the line register loads
+  // the beat bus in every cycle of the wait. The wait ends on the accepted beat, which is therefore
+  // the last one loaded. The line register carries no reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       line_wait_q <= 1'b0;
@@ -286,9 +287,7 @@ module tex_walker
   );
 
   always_ff @(posedge line_clk) begin
-    if (beat_accept) begin
-      line_q <= fill_data;
-    end
+    line_q <= fill_data;
   end
 
   tex_clock_gate u_gate_entry (

@@ -155,6 +155,12 @@ proc ports_matching {patterns} {
   return [lsort -dictionary $names]
 }
 
+# Puts a pin centre on the nearest track of the platform's grid (M4 rows and M5 columns both start at
+# 0.012 um on a 0.048 um pitch). Off-track pins left the router without an access point (DRT-0206).
+proc on_track {position} {
+  return [expr {0.012 + round(($position - 0.012) / 0.048) * 0.048}]
+}
+
 # Spreads ports evenly over one stretch of a horizontal or vertical edge, inside the L.
 proc spread_pins {patterns layer orientation fixed from to} {
   set names [ports_matching $patterns]
@@ -165,9 +171,9 @@ proc spread_pins {patterns layer orientation fixed from to} {
   set position [expr {$from + $step / 2}]
   foreach name $names {
     if {$orientation eq "horizontal"} {
-      place_pin -pin_name $name -layer $layer -location [list $position [expr {$fixed - 0.25}]] -pin_size {0.024 0.5}
+      place_pin -pin_name $name -layer $layer -location [list [on_track $position] [expr {$fixed - 0.25}]] -pin_size {0.024 0.5}
     } else {
-      place_pin -pin_name $name -layer $layer -location [list [expr {$fixed - 0.25}] $position] -pin_size {0.5 0.024}
+      place_pin -pin_name $name -layer $layer -location [list [expr {$fixed - 0.25}] [on_track $position]] -pin_size {0.5 0.024}
     }
     set position [expr {$position + $step}]
   }
@@ -181,8 +187,8 @@ spread_pins {res_*} M4 vertical $half [expr {$half + 2}] [expr {$half + 30}]
 spread_pins {mem_* fill_*} M5 horizontal 0.5 [expr {$core_left + 2 * $bank_width + $channel + 12}] [expr {$half - 2}]
 
 # clocks at mid-height of the west edge
-place_pin -pin_name clk -layer M4 -location [list 0.25 [expr {$half - 1}]] -pin_size {0.5 0.024}
-place_pin -pin_name axi_clk -layer M4 -location [list 0.25 [expr {$half + 1}]] -pin_size {0.5 0.024}
+place_pin -pin_name clk -layer M4 -location [list 0.25 [on_track [expr {$half - 1}]]] -pin_size {0.5 0.024}
+place_pin -pin_name axi_clk -layer M4 -location [list 0.25 [on_track [expr {$half + 1}]]] -pin_size {0.5 0.024}
 
 # AXI4-Lite, resets and scan on the west edge, clear of the macros and the clock pins
 set west_low [expr {$core_bottom + $bank_height + 4}]
