@@ -57,3 +57,13 @@ mode; hold is at FF. Area is cells and macros.
      - not run
      - not measured
      - ``r04_cts_grt.rst``
+   * - 5
+     - 7a1ab2e
+     - global route
+     - 0.00
+     - 0
+     - -0.03
+     - 0
+     - not run
+     - 24,102
+     - ``r05_grt.rst``
