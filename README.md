@@ -13,29 +13,32 @@ L-shaped outline.
 
 ## Targets and results
 
-The slice is **not signed off**. The RTL, bench, constraints and the flow
-through placement are complete; the first clock trees and global routes are
-done, and detailed routing and the first whole sign-off run are the open work.
-Each figure names the run that gave it; the run records are in `runs/`.
+The slice is **not signed off**. The RTL, bench, constraints and the flow are
+complete, and run 6 meets setup and hold at global route; detailed routing,
+GDS and the first whole sign-off run are the open work, listed in
+`signoff/pending` where the command has judged them. Each figure names the
+run that gave it; the run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps, WNS >= 0 | WNS -45.4 ps placed (ideal clocks); -149 ps after global route | runs 2 and 4 |
-| Hold at FF, 5 ps uncertainty | WNS >= 0 | -18.3 ps after global route | run 4 |
-| Hit throughput | one sample per cycle | 1000 samples per kilocycle | bench run workload, commit ba49f6a |
-| Hit latency | at most 22 cycles | 21 cycles (19 in the pipeline) | bench run workload, commit ba49f6a |
+| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps, WNS >= 0 | WNS 0.00 ps placed (ideal clocks) and after global route (propagated) | run 6 |
+| Hold at FF, 5 ps uncertainty | WNS >= 0 | 0.00 ps after global route | run 6 |
+| Hit throughput | one sample per cycle | 1000 samples per kilocycle | bench run workload, commit ae07104 |
+| Hit latency | at most 22 cycles | 21 cycles (19 in the pipeline) | bench run workload, commit ae07104 |
 | Signal slew | 180 ps (130 ps after B0) | repaired to 130 ps; 8 nets over 130 ps after global route | run 4 |
 | Clock-net slew | 100 ps | worst 108 ps at SS, 3 pins over | run 4 |
 | SLVT share of cells | at most 28% | 0% | run 4 |
 | Hold buffers, share of cell area | at most 6% (8% after B0) | 4.36% | run 4 |
 | Starting utilization | 52% of the L | 54% (cells and macros, placed) | run 2 |
-| Routing layers | M1 to M7, M8 and M9 power | set in the flow; no detailed route measured yet | |
+| Routing layers | M1 to M7, M8 and M9 power | set in the flow; detailed route not finished | run 6 |
 | Static IR drop | at most 3% per rail | not run | |
-| Cells | about 50,000 placed | 60,633 synthesised, 67,365 placed with 5,447 taps | run 2 |
+| Cells | about 50,000 placed | 60,633 synthesised, 70,251 placed with 5,447 taps | runs 2 and 6 |
 | Translation entries | 24 to 32 | 24 | synthesis, commit eb09eec |
 | B0 instances to touch | at most 2% | 0.22% estimated | run 4 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off mutants, commit ba49f6a |
 | Coverage | 90% of lines and branches | passes | sign-off coverage, commit ba49f6a |
+
+Revision B0, the ECO on the routed A0 database, has not started.
 
 ## What is needed
 
