@@ -67,3 +67,13 @@ mode; hold is at FF. Area is cells and macros.
      - not run
      - 24,102
      - ``r05_grt.rst``
+   * - 6
+     - ae07104
+     - global route (detailed route unfinished)
+     - 0.00
+     - 0
+     - 0.00
+     - 0
+     - not run
+     - 24,117
+     - ``r06_route.rst``
