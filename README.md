@@ -16,7 +16,7 @@ L-shaped outline.
 The slice is **not signed off**. The RTL, bench, constraints and the flow are
 complete, and run 6 meets setup and hold at global route; detailed routing,
 GDS and the first whole sign-off run are the open work, listed in
-`signoff/pending` where the command has judged them. Each figure names the
+`signoff/pending` with the last figures of the project's own checks. Each figure names the
 run that gave it; the run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
@@ -47,7 +47,9 @@ Revision B0, the ECO on the routed A0 database, has not started.
 - Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout and
   the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`,
   used where they lie.
-- Python 3 with docutils for the documents, and rumur for `make model`.
+- Python 3 with docutils for the documents (`.ci/run` installs it), and
+  rumur from Debian's packages (`apt-get install rumur`) for `make model`,
+  which runs outside CI.
 
 ## Use
 
