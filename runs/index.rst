@@ -69,11 +69,11 @@ mode; hold is at FF. Area is cells and macros.
      - ``r05_grt.rst``
    * - 6
      - ae07104
-     - global route (detailed route unfinished)
-     - 0.00
+     - detailed route, GDS, partial sign-off
+     - +35.5
      - 0
-     - 0.00
+     - -7.3
      - 0
-     - not run
-     - 24,117
+     - 0
+     - 23,993
      - ``r06_route.rst``

@@ -13,32 +13,33 @@ L-shaped outline.
 
 ## Targets and results
 
-The slice is **not signed off**. The RTL, bench, constraints and the flow are
-complete, and run 6 meets setup and hold at global route; detailed routing,
-GDS and the first whole sign-off run are the open work, listed in
-`signoff/pending` with the last figures of the project's own checks. Each figure names the
-run that gave it; the run records are in `runs/`.
+The slice is **not signed off**. Run 6 (commit ae07104) is routed with no
+router marker, open or short, and meets setup in every mode and corner, but
+hold at FF is 7.3 ps short on 37 endpoints, 23 clock pins exceed the 60 ps
+slew that the sign-off command sets at TT, 23 signal pins reach 182.5 ps, and
+gate simulation, equivalence, crossings, power, IR drop, DRC and LVS have not
+run on the routed design. Each miss stands in `signoff/pending` with its
+figure. RTL freeze is not declared and revision B0 has not started. Each
+figure below names its run; the records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 5% OCV, 28 ps setup uncertainty | 943 ps, WNS >= 0 | WNS 0.00 ps placed (ideal clocks) and after global route (propagated) | run 6 |
-| Hold at FF, 5 ps uncertainty | WNS >= 0 | 0.00 ps after global route | run 6 |
+| Setup at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | +35.5 ps, every mode and corner | run 6, sign-off |
+| Hold, 5 ps uncertainty | slack >= 0 | -7.3 ps at FF (37 endpoints), -0.5 ps at SS (1) | run 6, sign-off |
 | Hit throughput | one sample per cycle | 1000 samples per kilocycle | bench run workload, commit ae07104 |
 | Hit latency | at most 22 cycles | 21 cycles (19 in the pipeline) | bench run workload, commit ae07104 |
-| Signal slew | 180 ps (130 ps after B0) | repaired to 130 ps; 8 nets over 130 ps after global route | run 4 |
-| Clock-net slew | 100 ps | worst 108 ps at SS, 3 pins over | run 4 |
-| SLVT share of cells | at most 28% | 0% | run 4 |
-| Hold buffers, share of cell area | at most 6% (8% after B0) | 4.36% | run 4 |
-| Starting utilization | 52% of the L | 54% (cells and macros, placed) | run 2 |
-| Routing layers | M1 to M7, M8 and M9 power | set in the flow; detailed route not finished | run 6 |
+| Signal slew | 180 ps (130 ps after B0) | 182.5 ps on 23 pins | run 6, sign-off |
+| Clock-net slew | 100 ps at every tree pin | 53.6 ps worst at SS (own check); 65.2 ps at TT on 23 pins against the command's 60 ps | run 6 |
+| SLVT share of cells | at most 28% | 0% | run 6 |
+| Hold buffers, share of cell area | at most 6% (8% after B0) | 4.81% (4,848) | run 6 |
+| Starting utilization | 52% of the L | 55.7% | run 6 |
+| Routing layers | signals M1 to M7, M8 and M9 power | routing check passes | run 6, sign-off |
 | Static IR drop | at most 3% per rail | not run | |
-| Cells | about 50,000 placed | 60,633 synthesised, 70,251 placed with 5,447 taps | runs 2 and 6 |
+| Cells | about 50,000 placed | 60,633 synthesised (run 2); 72,468 cells after routing, taps and hold buffers included | run 6 |
 | Translation entries | 24 to 32 | 24 | synthesis, commit eb09eec |
-| B0 instances to touch | at most 2% | 0.22% estimated | run 4 |
+| B0 instances to touch | at most 2% | 2.25% (1,631 hold endpoints at 10 ps) | run 6 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | sign-off mutants, commit ba49f6a |
-| Coverage | 90% of lines and branches | passes | sign-off coverage, commit ba49f6a |
-
-Revision B0, the ECO on the routed A0 database, has not started.
+| Coverage | 90% of lines and branches | passes | sign-off coverage, commit 7a1ab2e |
 
 ## What is needed
 
