@@ -6,8 +6,8 @@ B0_START ?= $(FLOW_BUILD)
 B0_HOLD_MARGIN_PS ?= 3
 B0_SLEW_MARGIN_PCT ?= 10
 B0_ROUTE_ATTEMPTS ?= 4
-B0_FREE_UM ?= 1.0
-B0_DRT_END_ITER ?= 20
+B0_FREE_UM ?= 0
+B0_DRT_END_ITER ?= 12
 B0_HOLD_BUFFER_LIMIT_PCT ?= 8
 HEAVY_PREFIX ?=
 B0_LOGS := $(B0_BUILD)/logs
@@ -30,11 +30,11 @@ endef
 # ECO
 # A0 is extracted on sign-off's terms in a session of its own. The ECO repairs slew, hold and setup
 # on those parasitics and places the changed cells, then the router routes only the nets that lost
-# their wires. A route that stops on DRT-1231, or leaves markers on kept nets, names them, and the
-# next attempt routes those nets too.
+# their wires, in a session that reads the layout from DEF. A route that stops on DRT-1231, or leaves
+# markers on kept nets, names them, and the next attempt routes those nets too.
 $(B0_BUILD)/eco.stamp: $(B0_START)/final.odb FORCE
 	@mkdir -p $(B0_LOGS) $(B0_REPORTS)
-	$(call content_stamp,$(B0_START)/final.odb $(SCRIPTS)/b0_eco.tcl $(SCRIPTS)/b0_route.tcl $(B0_COMMON),$(B0_HOLD_MARGIN_PS) $(B0_SLEW_MARGIN_PCT) $(B0_FREE_UM) $(B0_DRT_END_ITER))
+	$(call content_stamp,$(B0_START)/final.odb $(SCRIPTS)/b0_eco.tcl $(SCRIPTS)/b0_route_prep.tcl $(SCRIPTS)/b0_route.tcl $(B0_COMMON),$(B0_HOLD_MARGIN_PS) $(B0_SLEW_MARGIN_PCT) $(B0_FREE_UM) $(B0_DRT_END_ITER))
 
 $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.stamp
 	EXTRACT_DB=$(B0_START)/final.odb EXTRACT_SPEF=$(B0_BUILD)/a0.spef \
@@ -44,6 +44,7 @@ $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.stamp
 	@start=$$(date +%s); routed=0; \
 	for attempt in $$(seq $(B0_ROUTE_ATTEMPTS)); do \
 	  echo "B0 detailed route, attempt $$attempt"; \
+	  $(RUN_OPENROAD) $(SCRIPTS)/b0_route_prep.tcl -log $(B0_LOGS)/b0_route_prep_$$attempt.log > /dev/null || break; \
 	  if $(HEAVY_PREFIX) $(RUN_OPENROAD) $(SCRIPTS)/b0_route.tcl -log $(B0_LOGS)/b0_route_$$attempt.log > /dev/null; then \
 	    routed=1; break; \
 	  fi; \
@@ -53,7 +54,7 @@ $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.stamp
 	done; \
 	echo "b0 route $$(( $$(date +%s) - start )) s" >> $(B0_LOGS)/run_times.txt; \
 	test $$routed = 1
-	rm -f $(B0_BUILD)/a0.spef
+	rm -f $(B0_BUILD)/a0.spef $(B0_BUILD)/route_in.def $(B0_BUILD)/route_in.guide
 
 $(B0_BUILD)/final.def $(B0_BUILD)/final.v: $(B0_BUILD)/final.odb ;
 

@@ -1,13 +1,26 @@
 set scripts [file dirname [info script]]
 set build $::env(B0_BUILD)
 set reports $build/reports
+set platform $::env(PLATFORM_DIR)
 source $scripts/corners.tcl
 source $scripts/checks.tcl
 source $scripts/report.tcl
 source $scripts/extract.tcl
 source $scripts/b0_summary.tcl
 read_corner_libraries {slow SS typical TT fast FF}
-read_db $build/eco_placed.odb
+
+# LAYOUT FROM DEF
+# The layout comes from the DEF and guides that flow/scripts/b0_route_prep.tcl wrote from the ECO's
+# database. Read from that database, which holds the access points of A0's route, the router's
+# writer crashed on the pins of the held nets (signal 11 in updateDbAccessPoints); a layout read from
+# DEF holds none.
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $build/route_in.def
+read_guides $build/route_in.guide
 source $scripts/layer_rc.tcl
 
 # CONSTRAINTS
@@ -16,91 +29,6 @@ set ::clock_tree_built 1
 read_constraints sdc/func_b0.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
-
-# PINS WITHOUT ACCESS
-# A pin that an earlier attempt named in DRT-1231 loses the wires of its net, which is then routed
-# again from the access points that the router gives it now.
-set access_pins $reports/drt_access_pins.txt
-set access_nets 0
-if {[file exists $access_pins]} {
-  set handle [open $access_pins]
-  foreach name [split [string trim [read $handle]] \n] {
-    set slash [string last / $name]
-    set owner [string range $name 0 [expr {$slash - 1}]]
-    set pin [string range $name [expr {$slash + 1}] end]
-    if {$owner eq "PIN"} {
-      set net [[$block findBTerm $pin] getNet]
-    } elseif {[$block findInst $owner] ne "NULL"} {
-      set net [[[$block findInst $owner] findITerm $pin] getNet]
-    } else {
-      error "no instance for the pin $name"
-    }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr access_nets
-    }
-  }
-  close $handle
-}
-puts "B0: wires of $access_nets nets removed for pins without access"
-
-# NETS IN MARKERS
-# A kept net that an earlier attempt left in a marker beside the new wires is routed again too.
-set marker_nets $reports/drt_marker_nets.txt
-set freed 0
-if {[file exists $marker_nets]} {
-  set handle [open $marker_nets]
-  foreach name [split [string trim [read $handle]] \n] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-    }
-  }
-  close $handle
-}
-puts "B0: wires of $freed nets removed that earlier markers named"
-
-# NETS BESIDE THE CHANGED CELLS
-# Held wires are fixed shapes to the router, so a kept wire that passes too close to a new cell's pins
-# would leave a marker that no pass can mend. The signal nets of every cell within B0_FREE_UM of a
-# changed cell are therefore routed again too. Clock nets stay held.
-set free_distance [expr {round($::env(B0_FREE_UM) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set bucket [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-set cells_at [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend cells_at "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
-}
-set handle [open $reports/eco_changed.txt]
-set changed_names [lmap line [split [string trim [read $handle]] \n] {lindex [split $line] 0}]
-close $handle
-set neighbours 0
-foreach name $changed_names {
-  set box [[$block findInst $name] getBBox]
-  set x0 [expr {[$box xMin] - $free_distance}]
-  set y0 [expr {[$box yMin] - $free_distance}]
-  set x1 [expr {[$box xMax] + $free_distance}]
-  set y1 [expr {[$box yMax] + $free_distance}]
-  for {set gx [expr {$x0 / $bucket - 1}]} {$gx <= $x1 / $bucket} {incr gx} {
-    for {set gy [expr {$y0 / $bucket - 1}]} {$gy <= $y1 / $bucket} {incr gy} {
-      if {![dict exists $cells_at "$gx,$gy"]} continue
-      foreach inst [dict get $cells_at "$gx,$gy"] {
-        set other [$inst getBBox]
-        if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
-          if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-}
-puts "B0: wires of $neighbours nets removed beside the changed cells"
 
 # Copies a net's wires into special wires of the net, shape for shape.
 proc hold_wire {net} {
@@ -140,7 +68,8 @@ foreach net [$block getNets] {
   lappend held $net
 }
 set held_names [lmap net $held {$net getName}]
-puts "B0: [llength $held] nets held as special wires"
+set held_clock [llength [lsearch -all [lmap net $held {$net getSigType}] CLOCK]]
+puts "B0: [llength $held] nets held as special wires, $held_clock of them clock nets"
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/b0_drt_violations.rpt -droute_end_iter $::env(B0_DRT_END_ITER) -verbose 1
@@ -150,6 +79,21 @@ foreach net $held {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
+}
+
+# OPENS
+# The router counts spacing and shorts, not opens: every net that it was to route must have wires.
+set handle [open $reports/route_nets.txt]
+set unrouted {}
+foreach name [split [string trim [read $handle]] \n] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+close $handle
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets were left without wires, such as [lrange $unrouted 0 4]"
 }
 
 # FILLERS
