@@ -4,6 +4,9 @@ SHELL := /bin/bash
 
 TOP ?= taipan_tex
 THREADS ?= 8
+# Goes in front of the memory-heavy stages (A0's detailed route and routed ECO, B0's route), for
+# example a lock that keeps two of them off the machine at once.
+HEAVY_PREFIX ?=
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_BUILD ?= build/flow

@@ -1,6 +1,5 @@
 # REVISION B0 SETTINGS
-# B0 is an ECO on A0's final database, built into a folder of its own. HEAVY_PREFIX goes in front of
-# the detailed route, for example a lock shared with other memory-heavy jobs on the machine.
+# B0 is an ECO on A0's final database, built into a folder of its own.
 B0_BUILD ?= build/b0
 B0_START ?= $(FLOW_BUILD)
 B0_HOLD_MARGIN_PS ?= 3
@@ -9,7 +8,6 @@ B0_ROUTE_ATTEMPTS ?= 4
 B0_FREE_UM ?= 0
 B0_DRT_END_ITER ?= 12
 B0_HOLD_BUFFER_LIMIT_PCT ?= 8
-HEAVY_PREFIX ?=
 B0_LOGS := $(B0_BUILD)/logs
 B0_REPORTS := $(B0_BUILD)/reports
 B0_CHECK_REPORTS := $(B0_BUILD)/checks
@@ -142,5 +140,5 @@ b0-scan-sim: $(B0_BUILD)/final.v
 signoff-b0: b0
 	@status=0; \
 	$(MAKE) --no-print-directory b0-checks || status=1; \
-	signoff run signoff/taipan_tex_b0.toml -j $(THREADS) -D a0=$(B0_START) -D b0=$(B0_BUILD) || status=1; \
+	signoff run signoff/taipan_tex_b0.toml -j $(THREADS) -D a0=$(B0_START) -D b0=$(B0_BUILD) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -43,7 +43,7 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/grt.odb FORCE
 	$(call content_stamp,$(FLOW_BUILD)/grt.odb $(SCRIPTS)/drt.tcl $(SCRIPTS)/extract.tcl $(BACKEND_COMMON),)
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp
-	$(call timed,$(RUN_OPENROAD) $(SCRIPTS)/drt.tcl -log $(LOGS)/drt.log > /dev/null)
+	$(call timed,$(HEAVY_PREFIX) $(RUN_OPENROAD) $(SCRIPTS)/drt.tcl -log $(LOGS)/drt.log > /dev/null)
 
 # ROUTED ECO
 # Extracts the routed layout in a session of its own, repairs slew, hold and setup on it, and routes
@@ -54,7 +54,7 @@ $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.odb FORCE
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.stamp
 	EXTRACT_DB=$(FLOW_BUILD)/route.odb EXTRACT_SPEF=$(FLOW_BUILD)/route.spef \
 	  $(RUN_OPENROAD) $(SCRIPTS)/extract_spef.tcl -log $(LOGS)/route_extract.log > /dev/null
-	$(call timed,$(RUN_OPENROAD) $(SCRIPTS)/eco.tcl -log $(LOGS)/eco.log > /dev/null)
+	$(call timed,$(HEAVY_PREFIX) $(RUN_OPENROAD) $(SCRIPTS)/eco.tcl -log $(LOGS)/eco.log > /dev/null)
 	rm -f $(FLOW_BUILD)/route.spef
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
