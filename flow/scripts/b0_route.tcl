@@ -1,6 +1,7 @@
 set scripts [file dirname [info script]]
 set build $::env(B0_BUILD)
 set reports $build/reports
+set marker_nets $reports/drt_marker_nets.txt
 set platform $::env(PLATFORM_DIR)
 source $scripts/corners.tcl
 source $scripts/checks.tcl
@@ -74,6 +75,31 @@ puts "B0: [llength $held] nets held as special wires, $held_clock of them clock 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/b0_drt_violations.rpt -droute_end_iter $::env(B0_DRT_END_ITER) -verbose 1
 set violations [detailed_route_num_drvs]
+
+# MARKERS
+# A route that leaves markers stops here. The kept nets that the markers name are noted, and the
+# next attempt routes them too.
+if {$violations > 0} {
+  set named {}
+  set handle [open $reports/b0_drt_violations.rpt]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line match sources]} continue
+    foreach source [split [string trim $sources]] {
+      set name [regsub {^net:} $source {}]
+      if {[lsearch -exact $held_names $name] >= 0 && [lsearch -exact $named $name] < 0} {
+        lappend named $name
+      }
+    }
+  }
+  close $handle
+  if {[llength $named]} {
+    set handle [open $marker_nets a]
+    puts $handle [join $named \n]
+    close $handle
+    error "the B0 detailed route leaves $violations violations; [llength $named] kept nets in them are noted for the next attempt"
+  }
+  error "the B0 detailed route leaves $violations violations, see $reports/b0_drt_violations.rpt"
+}
 foreach net $held {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
@@ -96,8 +122,12 @@ if {[llength $unrouted]} {
   error "[llength $unrouted] nets were left without wires, such as [lrange $unrouted 0 4]"
 }
 
-# FILLERS
+# FILLERS AND SUPPLIES
+# The layout read from DEF carries no global connection rules, so they are set again as the power
+# grid script sets them.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 check_supplies
@@ -119,25 +149,3 @@ write_report $reports/final_area.txt {
   report_cell_usage
 }
 file delete $reports/eco_after.spef
-
-if {$violations > 0} {
-  set named {}
-  set handle [open $reports/b0_drt_violations.rpt]
-  foreach line [split [read $handle] \n] {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line match sources]} continue
-    foreach source [split [string trim $sources]] {
-      set name [regsub {^net:} $source {}]
-      if {[lsearch -exact $held_names $name] >= 0 && [lsearch -exact $named $name] < 0} {
-        lappend named $name
-      }
-    }
-  }
-  close $handle
-  if {[llength $named]} {
-    set handle [open $marker_nets a]
-    puts $handle [join $named \n]
-    close $handle
-    error "the B0 detailed route leaves $violations violations; [llength $named] kept nets in them are noted for the next attempt"
-  }
-  error "the B0 detailed route leaves $violations violations, see $reports/b0_drt_violations.rpt"
-}
