@@ -29,10 +29,12 @@ endef
 # A0 is extracted on sign-off's terms in a session of its own. The ECO repairs slew, hold and setup
 # on those parasitics and places the changed cells, then the router routes only the nets that lost
 # their wires, in a session that reads the layout from DEF. A route that stops on DRT-1231, or leaves
-# markers on kept nets, names them, and the next attempt routes those nets too.
+# markers on kept nets, names them, and the next attempt routes those nets too. The routed nets'
+# wires are then spliced into the input DEF, whose other nets keep A0's wires, and a last session
+# fills, connects and writes B0's database from it.
 $(B0_BUILD)/eco.stamp: $(B0_START)/final.odb FORCE
 	@mkdir -p $(B0_LOGS) $(B0_REPORTS)
-	$(call content_stamp,$(B0_START)/final.odb $(SCRIPTS)/b0_eco.tcl $(SCRIPTS)/b0_route_prep.tcl $(SCRIPTS)/b0_route.tcl $(B0_COMMON),$(B0_HOLD_MARGIN_PS) $(B0_SLEW_MARGIN_PCT) $(B0_FREE_UM) $(B0_DRT_END_ITER))
+	$(call content_stamp,$(B0_START)/final.odb $(SCRIPTS)/b0_eco.tcl $(SCRIPTS)/b0_route_prep.tcl $(SCRIPTS)/b0_route.tcl $(SCRIPTS)/def_splice.py $(SCRIPTS)/b0_finish.tcl $(B0_COMMON),$(B0_HOLD_MARGIN_PS) $(B0_SLEW_MARGIN_PCT) $(B0_FREE_UM) $(B0_DRT_END_ITER))
 
 $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.stamp
 	EXTRACT_DB=$(B0_START)/final.odb EXTRACT_SPEF=$(B0_BUILD)/a0.spef \
@@ -52,7 +54,11 @@ $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.stamp
 	done; \
 	echo "b0 route $$(( $$(date +%s) - start )) s" >> $(B0_LOGS)/run_times.txt; \
 	test $$routed = 1
-	rm -f $(B0_BUILD)/a0.spef $(B0_BUILD)/route_in.def $(B0_BUILD)/route_in.guide
+	$(PYTHON) $(SCRIPTS)/def_splice.py --base $(B0_BUILD)/route_in.def --routed $(B0_BUILD)/route_out.def \
+	  --nets $(B0_REPORTS)/route_nets.txt --out $(B0_BUILD)/route_spliced.def | tee $(B0_LOGS)/def_splice.log
+	$(call b0_timed,$(RUN_OPENROAD) $(SCRIPTS)/b0_finish.tcl -log $(B0_LOGS)/b0_finish.log > /dev/null)
+	rm -f $(B0_BUILD)/a0.spef $(B0_BUILD)/route_in.def $(B0_BUILD)/route_in.guide $(B0_BUILD)/route_out.def \
+	  $(B0_BUILD)/route_spliced.def
 
 $(B0_BUILD)/final.def $(B0_BUILD)/final.v: $(B0_BUILD)/final.odb ;
 

@@ -125,3 +125,10 @@ $(VIEWS_OUT)/$(TOP)_%.lib: $(VIEWS_OUT)/func_%.sdc $(VIEWS_OUT)/$(TOP).lef $(VIE
 	VIEWS_LEF=$(VIEWS_OUT)/$(TOP).lef VIEWS_LIBERTY=$@ VIEWS_REPORT=$(VIEWS_WORK)/liberty_$*.txt \
 	  $(VIEWS_OPENROAD) flow/checks/views_liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 || { tail -3 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
 	@tail -1 $(VIEWS_WORK)/liberty_$*.log
+
+# REVISION B0
+# The same views from B0's final files and constraints.
+.PHONY: views-b0
+views-b0:
+	@$(MAKE) --no-print-directory views VIEWS_SOURCE=$(B0_BUILD) VIEWS_OUT=build/views/b0 \
+	  VIEWS_SDC_func=sdc/func_b0.sdc VIEWS_SDC_shift=sdc/shift_b0.sdc

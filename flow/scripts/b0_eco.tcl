@@ -18,8 +18,21 @@ set_repair_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
+# Each instance's master is noted once the fillers are out, so that the cells the repairs add or resize
+# can be told from the rest afterwards. The fillers go before the parasitics are read, since the
+# estimator stops the repairs (EST-0104) on edits made after it has estimated.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
 # A0 was extracted in a session of its own (flow/scripts/extract_spef.tcl), since extraction rewrites
-# the wires that the router later works around.
+# the wires that the router later works around. Placement estimates come first, so that the repairs
+# estimate every net that they make or change; the SPEF then replaces the estimates of every net that
+# it holds. Without them the new nets had no wire load: the slew repair drove 63 um nets with HB1
+# delay cells, which came out at 284 ps once routed, and setup at SS lost 34 ps.
+estimate_parasitics -placement
 foreach corner {slow typical fast} {
   read_spef -corner $corner $build/a0.spef
 }
@@ -46,19 +59,15 @@ foreach inst [dict values $tree_cells] {
 }
 puts "B0: [llength $clock_nets] clock nets and [dict size $tree_cells] tree cells kept"
 
-# Each instance's master is noted once the fillers are out, so that the cells the repairs add or resize
-# can be told from the rest afterwards.
-remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
 global_route -start_incremental
 
 # SLEW
 # Repaired against 117 ps where the SDC sets 130 ps, since the rerouted nets come out longer than
 # their estimate when they detour around the new cells.
+# The hold delay cells are weak drivers and are kept out of the slew repair.
+set_dont_use {HB*_ASAP7*}
 repair_design -slew_margin $::env(B0_SLEW_MARGIN_PCT) -cap_margin 5
+unset_dont_use {HB*_ASAP7*}
 
 # HOLD
 # Repaired with scan_en free, so that the shift paths get their buffers too. No buffer removal or pin

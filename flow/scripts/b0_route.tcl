@@ -58,8 +58,7 @@ proc hold_wire {net} {
 # HELD WIRES
 # Every net that keeps its wires is made special for the route, with its shapes copied into special
 # wires. The router then takes them as fixed shapes, computes no access to their pins and routes only
-# the nets without wires. Afterwards the copies go and the nets are plain again, with their wires as
-# they were.
+# the nets without wires. Afterwards the copies go and the nets are plain again.
 set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -122,30 +121,7 @@ if {[llength $unrouted]} {
   error "[llength $unrouted] nets were left without wires, such as [lrange $unrouted 0 4]"
 }
 
-# FILLERS AND SUPPLIES
-# The layout read from DEF carries no global connection rules, so they are set again as the power
-# grid script sets them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
-check_supplies
-check_names
-
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/final.v
-
-# REPORTS
-# Extraction comes after the database is written, because it drops the router's patches.
-extract_routed $reports/eco_after.spef {slow typical fast}
-write_report $reports/eco_after.txt {
-  timing_summary "B0, extracted"
-  puts "detailed route violations: $violations"
-}
-write_report $reports/final_area.txt {
-  report_design_area
-  report_cell_usage
-}
-file delete $reports/eco_after.spef
+# The router's writer dropped the regular wires of the held nets as well, so this layout carries only
+# the routed nets' wires. flow/scripts/def_splice.py puts the kept nets' wires back from the input
+# DEF, and flow/scripts/b0_finish.tcl completes the layout from the spliced DEF.
+write_def $build/route_out.def
