@@ -1215,16 +1215,27 @@ ECO steps
 
 1. A0 is extracted on sign-off's terms in a session of its own
    (``flow/scripts/extract_spef.tcl``).
-2. ``flow/scripts/b0_eco.tcl`` reads the SPEF for each corner and the B0
-   constraints with ``scan_en`` free. Every clock net and every cell that
-   drives one is set dont_touch. Slew is repaired, then hold, then setup with
-   the registers kept as well, and any hold endpoint left short gets a delay
-   cell. The unchanged cells are locked while the changed ones are legalized
-   with a site of padding on each side. The changed cells' nets lose their
-   wires and get new guides from the incremental global route.
-3. ``flow/scripts/b0_route.tcl`` routes only those nets. Every other net is
-   held for the route as special wires (below), and gets its own wires back
-   afterwards. Fill, supply connection and the name check follow.
+2. ``flow/scripts/b0_eco.tcl`` removes the fillers, estimates every net from
+   the placement and then reads the SPEF for each corner over the estimates,
+   so that kept nets are timed on A0's extraction and every net that the
+   repairs make or change gets an estimate. It reads the B0 constraints with
+   ``scan_en`` free. Every clock net and every cell that drives one is set
+   dont_touch. Slew is repaired without the HB delay cells, then hold, then
+   setup with the registers kept as well, and any hold endpoint left short
+   gets a delay cell. The unchanged cells are locked while the changed ones
+   are legalized with a site of padding on each side. The changed cells' nets
+   lose their wires and get new guides from the incremental global route.
+3. ``flow/scripts/b0_route_prep.tcl`` frees any further nets that an earlier
+   attempt named and writes the layout as DEF with every net's guides.
+4. ``flow/scripts/b0_route.tcl`` reads that DEF, holds every net that keeps
+   its wires as special wiring (below), routes the nets without wires, and
+   writes its own DEF.
+5. ``flow/scripts/def_splice.py`` puts each kept net's wires back from the
+   input DEF into the route's DEF, and ``flow/scripts/b0_drc.tcl`` runs the
+   router's rule check on the result; markers send the kept nets in them to
+   the next attempt (steps 3 to 5). ``flow/scripts/b0_finish.tcl`` then reads
+   the result, checks that every net with two or more pins has wires, fills,
+   connects the supplies and writes B0's database, DEF and netlist.
 
 Margins
 ~~~~~~~
@@ -1239,12 +1250,18 @@ Margins
   can come out longer than its estimate where it detours round the new cells.
   Run 7's ECO repaired against 165 ps (8% under 180 ps) and left no net over
   the limit after its full reroute.
+- Setup is repaired to +5 ps at SS, and no hold buffer may take a path below
+  it. The new nets are timed on estimates until they are routed, and on run
+  8's database, when the ECO had no estimates for them, setup came out 2 ps
+  short once routed (run record *B0 ECO on run 7's database*, second part).
+  A0's setup at SS is +32.0 ps, so the margin costs little.
 - The margins set the count, not the limit. At no margin A0's own B0 check
-  finds 31 hold endpoints and 13 nets to fix. With the margins the repairs
-  changed 393 instances (259 hold buffers, 132 slew buffers, 2 resized), 0.54%
-  of run 7's 72,226, against the 1,444 allowed.
-- Hold buffers add 27.4 µm², taking them from 4.84% to 5.09% of the cell
-  area against 8%.
+  finds 31 hold endpoints and 13 nets to fix on run 7's database, and 25 and 8
+  on run 8's. With the margins the repairs on run 7's database changed 393
+  instances (259 hold buffers, 132 slew buffers, 2 resized), 0.54% of 72,226,
+  against the 1,444 allowed.
+- On run 7's database hold buffers added 27.4 µm², taking them from 4.84% to
+  5.09% of the cell area against 8%.
 
 Routing only the changed nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1269,22 +1286,46 @@ The fix is to keep the router off the untouched nets altogether. For the
 route, each net that keeps its wires becomes a special net whose wires are
 copied shape for shape into special wires, and its guides are dropped. The
 router takes special wiring as fixed shapes, computes no access for pins on
-special nets and routes only the nets without wires. After the route the
-copies are deleted and the nets are plain again, with the wires that A0 gave
-them. Held this way, the development run's route finished its passes in about
-six minutes each instead of 36, but five markers stayed where kept wires, now
-fixed, passed too close to new pins. The signal nets of every cell within
-1 µm of a changed cell (``B0_FREE_UM``) are therefore routed again as well,
-11,949 nets on run 7's database. That route reached no violation in 32
-minutes, but the router then crashed writing access points for the held
-nets' pins, so no B0 database exists yet (run record *B0 ECO on run 7's
-database*). Clock nets stay held in
-every case, so the tree's wires cannot move.
+special nets and routes only the nets without wires. Held this way, the
+development run's route finished its passes in about six minutes each
+instead of 36.
 
-The route stage still notes a pin named in DRT-1231, and the kept nets named
-in markers that remain, and routes those nets too on the next attempt, up to
-four attempts. ``B0_DRT_END_ITER`` (20) bounds the router's passes, so that a
-marker that cannot be mended costs one attempt rather than an hour.
+Three further faults showed on the way, each with its remedy in the scripts:
+
+- In a session started from the ECO's database the router reached no
+  violation and then crashed writing access points for the held nets' pins
+  (signal 11 in ``updateDbAccessPoints``); that database holds the access
+  points of A0's route. The route therefore reads the layout from DEF and
+  guides, which hold none, and did not crash again.
+- The router's writer drops the regular wires of every net that it holds,
+  so the route's own layout carries the routed nets' wires only. Each kept
+  net's statement is therefore taken back from the route's input DEF, which
+  holds A0's wires, by ``flow/scripts/def_splice.py``. It fails if the route
+  wrote wires on a net that it was not to route, or if the components or nets
+  of the two files differ.
+- Against the held wires the router enforces no corner-spacing or
+  end-of-line rule. Run 8's first spliced layout passed the route with no
+  violation and then failed the sign-off command's routing check with 131
+  markers (69 corner spacing on M2, 57 on M3, one on M4, four end-of-line on
+  M3), each between a routed net and a kept one. The router's own rule check
+  (``drt::check_drc``, ``flow/scripts/b0_drc.tcl``) therefore runs on every
+  spliced layout with all nets plain, and the kept nets in its markers are
+  routed too on the next attempt.
+- Kept wires are fixed to the router, so a kept wire too close to a new pin
+  leaves a marker that no pass mends (9 shorts on M2 in run 8's first
+  attempt, each between a new net and a kept one). The stage notes the kept
+  nets in the markers, and the next attempt routes them too; on run 8's
+  database the second attempt, with those 9 nets freed, reached no violation
+  in 14 minutes at eight threads.
+
+Clock nets are never freed, so the tree's wires cannot move, and the
+project's frozen check compares every clock net's wires with A0's. A pin
+named in DRT-1231 also frees its net on the next attempt. ``B0_FREE_UM``
+(default 0) would in addition free the signal nets of every cell within that
+distance of a changed cell; at 1 µm that was 11,949 nets on run 7's database,
+so it is left off. ``B0_DRT_END_ITER`` (12) bounds the router's passes, so
+that a marker that cannot be mended costs one attempt rather than an hour,
+and ``B0_ROUTE_ATTEMPTS`` (5) bounds the attempts.
 
 Hold buffers by region
 ~~~~~~~~~~~~~~~~~~~~~~

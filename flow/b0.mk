@@ -3,8 +3,9 @@
 B0_BUILD ?= build/b0
 B0_START ?= $(FLOW_BUILD)
 B0_HOLD_MARGIN_PS ?= 3
+B0_SETUP_MARGIN_PS ?= 5
 B0_SLEW_MARGIN_PCT ?= 10
-B0_ROUTE_ATTEMPTS ?= 4
+B0_ROUTE_ATTEMPTS ?= 5
 B0_FREE_UM ?= 0
 B0_DRT_END_ITER ?= 12
 B0_HOLD_BUFFER_LIMIT_PCT ?= 8
@@ -15,7 +16,7 @@ B0_COMMON := $(SCRIPTS)/b0_summary.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/checks.
   $(SCRIPTS)/extract.tcl $(SCRIPTS)/extract_spef.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/layer_rc.tcl \
   sdc/func_b0.sdc sdc/func.sdc /opt/signoff/sdc.tcl
 
-export B0_BUILD B0_HOLD_MARGIN_PS B0_SLEW_MARGIN_PCT B0_FREE_UM B0_DRT_END_ITER
+export B0_BUILD B0_HOLD_MARGIN_PS B0_SETUP_MARGIN_PS B0_SLEW_MARGIN_PCT B0_FREE_UM B0_DRT_END_ITER
 
 .PHONY: b0 b0-checks b0-own-checks b0-netlist-sim b0-scan-sim
 
@@ -30,11 +31,12 @@ endef
 # on those parasitics and places the changed cells, then the router routes only the nets that lost
 # their wires, in a session that reads the layout from DEF. A route that stops on DRT-1231, or leaves
 # markers on kept nets, names them, and the next attempt routes those nets too. The routed nets'
-# wires are then spliced into the input DEF, whose other nets keep A0's wires, and a last session
-# fills, connects and writes B0's database from it.
+# wires are then spliced into the input DEF, whose other nets keep A0's wires, and the router's rule
+# check runs on the spliced layout; the kept nets in its markers are routed too on the next attempt.
+# A last session fills, connects and writes B0's database from the spliced layout.
 $(B0_BUILD)/eco.stamp: $(B0_START)/final.odb FORCE
 	@mkdir -p $(B0_LOGS) $(B0_REPORTS)
-	$(call content_stamp,$(B0_START)/final.odb $(SCRIPTS)/b0_eco.tcl $(SCRIPTS)/b0_route_prep.tcl $(SCRIPTS)/b0_route.tcl $(SCRIPTS)/def_splice.py $(SCRIPTS)/b0_finish.tcl $(B0_COMMON),$(B0_HOLD_MARGIN_PS) $(B0_SLEW_MARGIN_PCT) $(B0_FREE_UM) $(B0_DRT_END_ITER))
+	$(call content_stamp,$(B0_START)/final.odb $(SCRIPTS)/b0_eco.tcl $(SCRIPTS)/b0_route_prep.tcl $(SCRIPTS)/b0_route.tcl $(SCRIPTS)/def_splice.py $(SCRIPTS)/b0_drc.tcl $(SCRIPTS)/b0_finish.tcl $(B0_COMMON),$(B0_HOLD_MARGIN_PS) $(B0_SETUP_MARGIN_PS) $(B0_SLEW_MARGIN_PCT) $(B0_FREE_UM) $(B0_DRT_END_ITER))
 
 $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.stamp
 	EXTRACT_DB=$(B0_START)/final.odb EXTRACT_SPEF=$(B0_BUILD)/a0.spef \
@@ -46,7 +48,14 @@ $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.stamp
 	  echo "B0 detailed route, attempt $$attempt"; \
 	  $(RUN_OPENROAD) $(SCRIPTS)/b0_route_prep.tcl -log $(B0_LOGS)/b0_route_prep_$$attempt.log > /dev/null || break; \
 	  if $(HEAVY_PREFIX) $(RUN_OPENROAD) $(SCRIPTS)/b0_route.tcl -log $(B0_LOGS)/b0_route_$$attempt.log > /dev/null; then \
-	    routed=1; break; \
+	    $(PYTHON) $(SCRIPTS)/def_splice.py --base $(B0_BUILD)/route_in.def --routed $(B0_BUILD)/route_out.def \
+	      --nets $(B0_REPORTS)/route_nets.txt --out $(B0_BUILD)/route_spliced.def | tee $(B0_LOGS)/def_splice_$$attempt.log || break; \
+	    if $(HEAVY_PREFIX) $(RUN_OPENROAD) $(SCRIPTS)/b0_drc.tcl -log $(B0_LOGS)/b0_drc_$$attempt.log > /dev/null; then \
+	      routed=1; break; \
+	    fi; \
+	    cp $(B0_REPORTS)/b0_drc.rpt $(B0_REPORTS)/b0_drc_$$attempt.rpt; \
+	    grep -q 'noted for the next attempt' $(B0_LOGS)/b0_drc_$$attempt.log || break; \
+	    continue; \
 	  fi; \
 	  grep -q 'DRT-1231\|noted for the next attempt' $(B0_LOGS)/b0_route_$$attempt.log || break; \
 	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(B0_LOGS)/b0_route_$$attempt.log \
@@ -54,8 +63,6 @@ $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.stamp
 	done; \
 	echo "b0 route $$(( $$(date +%s) - start )) s" >> $(B0_LOGS)/run_times.txt; \
 	test $$routed = 1
-	$(PYTHON) $(SCRIPTS)/def_splice.py --base $(B0_BUILD)/route_in.def --routed $(B0_BUILD)/route_out.def \
-	  --nets $(B0_REPORTS)/route_nets.txt --out $(B0_BUILD)/route_spliced.def | tee $(B0_LOGS)/def_splice.log
 	$(call b0_timed,$(RUN_OPENROAD) $(SCRIPTS)/b0_finish.tcl -log $(B0_LOGS)/b0_finish.log > /dev/null)
 	rm -f $(B0_BUILD)/a0.spef $(B0_BUILD)/route_in.def $(B0_BUILD)/route_in.guide $(B0_BUILD)/route_out.def \
 	  $(B0_BUILD)/route_spliced.def

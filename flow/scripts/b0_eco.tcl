@@ -72,7 +72,9 @@ unset_dont_use {HB*_ASAP7*}
 # HOLD
 # Repaired with scan_en free, so that the shift paths get their buffers too. No buffer removal or pin
 # swap: a cell whose master is unchanged keeps its wires, which must still match its nets.
-repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN_PS) -max_buffer_percent 1 -skip_buffer_removal
+# A hold buffer may not take a path's setup slack below the setup margin.
+repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN_PS) -setup_margin $::env(B0_SETUP_MARGIN_PS) \
+  -max_buffer_percent 1 -skip_buffer_removal
 
 # Puts a delay cell in front of one load pin, beside it. insert_buffer stops in the detailed placer's
 # legality check when the placer has not run in the session, so the cell is made through the database.
@@ -115,7 +117,10 @@ puts "B0: $hold_patches delay cells at hold endpoints that repair left"
 # the frozen tree.
 set registers [all_registers -edge_triggered]
 set_dont_touch $registers
-repair_timing -setup -skip_last_gasp -max_buffer_percent 1 -skip_pin_swap -skip_buffer_removal
+# Setup is repaired to the setup margin, since the new nets are timed on estimates until they are
+# routed: on run 8's database, with no estimates for them, setup at SS came out 2 ps short.
+repair_timing -setup -setup_margin $::env(B0_SETUP_MARGIN_PS) -skip_last_gasp -max_buffer_percent 1 \
+  -skip_pin_swap -skip_buffer_removal
 unset_dont_touch $registers
 global_connect
 
