@@ -36,7 +36,7 @@ endef
 # A last session fills, connects and writes B0's database from the spliced layout.
 $(B0_BUILD)/eco.stamp: $(B0_START)/final.odb FORCE
 	@mkdir -p $(B0_LOGS) $(B0_REPORTS)
-	$(call content_stamp,$(B0_START)/final.odb $(SCRIPTS)/b0_eco.tcl $(SCRIPTS)/b0_route_prep.tcl $(SCRIPTS)/b0_route.tcl $(SCRIPTS)/def_splice.py $(SCRIPTS)/b0_drc.tcl $(SCRIPTS)/b0_finish.tcl $(B0_COMMON),$(B0_HOLD_MARGIN_PS) $(B0_SETUP_MARGIN_PS) $(B0_SLEW_MARGIN_PCT) $(B0_FREE_UM) $(B0_DRT_END_ITER))
+	$(call content_stamp,$(B0_START)/final.odb $(SCRIPTS)/b0_eco.tcl $(SCRIPTS)/b0_route_prep.tcl $(SCRIPTS)/b0_route.tcl $(SCRIPTS)/def_patches.py $(SCRIPTS)/def_splice.py $(SCRIPTS)/b0_drc.tcl $(SCRIPTS)/b0_finish.tcl $(B0_COMMON),$(B0_HOLD_MARGIN_PS) $(B0_SETUP_MARGIN_PS) $(B0_SLEW_MARGIN_PCT) $(B0_FREE_UM) $(B0_DRT_END_ITER))
 
 $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.stamp
 	EXTRACT_DB=$(B0_START)/final.odb EXTRACT_SPEF=$(B0_BUILD)/a0.spef \
@@ -47,6 +47,7 @@ $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.stamp
 	for attempt in $$(seq $(B0_ROUTE_ATTEMPTS)); do \
 	  echo "B0 detailed route, attempt $$attempt"; \
 	  $(RUN_OPENROAD) $(SCRIPTS)/b0_route_prep.tcl -log $(B0_LOGS)/b0_route_prep_$$attempt.log > /dev/null || break; \
+	  $(PYTHON) $(SCRIPTS)/def_patches.py --def $(B0_BUILD)/route_in.def --out $(B0_BUILD)/route_patches.txt || break; \
 	  if $(HEAVY_PREFIX) $(RUN_OPENROAD) $(SCRIPTS)/b0_route.tcl -log $(B0_LOGS)/b0_route_$$attempt.log > /dev/null; then \
 	    $(PYTHON) $(SCRIPTS)/def_splice.py --base $(B0_BUILD)/route_in.def --routed $(B0_BUILD)/route_out.def \
 	      --nets $(B0_REPORTS)/route_nets.txt --out $(B0_BUILD)/route_spliced.def | tee $(B0_LOGS)/def_splice_$$attempt.log || break; \
@@ -65,7 +66,7 @@ $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.stamp
 	test $$routed = 1
 	$(call b0_timed,$(RUN_OPENROAD) $(SCRIPTS)/b0_finish.tcl -log $(B0_LOGS)/b0_finish.log > /dev/null)
 	rm -f $(B0_BUILD)/a0.spef $(B0_BUILD)/route_in.def $(B0_BUILD)/route_in.guide $(B0_BUILD)/route_out.def \
-	  $(B0_BUILD)/route_spliced.def
+	  $(B0_BUILD)/route_spliced.def $(B0_BUILD)/route_patches.txt
 
 $(B0_BUILD)/final.def $(B0_BUILD)/final.v: $(B0_BUILD)/final.odb ;
 

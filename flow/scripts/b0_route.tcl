@@ -67,6 +67,25 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held $net
 }
+
+# The wire-path walk skips the router's patches (the DEF's RECT items), which
+# flow/scripts/def_patches.py lists from the input DEF. They are added to the copies, or the router
+# would lay new wires too close to them.
+set tech [ord::get_db_tech]
+set patches 0
+set handle [open $build/route_patches.txt]
+while {[gets $handle line] >= 0} {
+  lassign $line name layer x1 y1 x2 y2
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "patch on unknown net $name"
+  }
+  if {![$net isSpecial]} continue
+  odb::dbSBox_create [lindex [$net getSWires] 0] [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+  incr patches
+}
+close $handle
+puts "B0: $patches patches added to the held wires"
 set held_names [lmap net $held {$net getName}]
 set held_clock [llength [lsearch -all [lmap net $held {$net getSigType}] CLOCK]]
 puts "B0: [llength $held] nets held as special wires, $held_clock of them clock nets"
