@@ -1303,14 +1303,19 @@ Three further faults showed on the way, each with its remedy in the scripts:
   holds A0's wires, by ``flow/scripts/def_splice.py``. It fails if the route
   wrote wires on a net that it was not to route, or if the components or nets
   of the two files differ.
-- Against the held wires the router enforces no corner-spacing or
-  end-of-line rule. Run 8's first spliced layout passed the route with no
-  violation and then failed the sign-off command's routing check with 131
-  markers (69 corner spacing on M2, 57 on M3, one on M4, four end-of-line on
-  M3), each between a routed net and a kept one. The router's own rule check
-  (``drt::check_drc``, ``flow/scripts/b0_drc.tcl``) therefore runs on every
-  spliced layout with all nets plain, and the kept nets in its markers are
-  routed too on the next attempt.
+- Run 8's first spliced layout passed the route with no violation and then
+  failed the sign-off command's routing check with 131 markers (69 corner
+  spacing on M2, 57 on M3, one on M4, four end-of-line on M3),
+  each between a routed net and a kept one. The held copies walk each wire
+  with OpenROAD's wire-path iterator, which skips the router's patches (the
+  DEF's RECT items, 109,352 on run 8), so the router never saw them. The
+  patches are now listed from the input DEF (``flow/scripts/def_patches.py``)
+  and added to the copies. As a check of the result, the router's own rule
+  check (``drt::check_drc``, ``flow/scripts/b0_drc.tcl``) runs on every
+  spliced layout with all nets plain; the kept nets in markers that name a
+  routed net go to the next attempt. On run 8's first splice it found 149
+  such markers, and 666 more that name only kept nets, which it counts and
+  leaves (the sign-off command reported none of those).
 - Kept wires are fixed to the router, so a kept wire too close to a new pin
   leaves a marker that no pass mends (9 shorts on M2 in run 8's first
   attempt, each between a new net and a kept one). The stage notes the kept

@@ -238,3 +238,67 @@ What failed or went unchecked
 - A0's database under the B0 configuration failed ``frozen`` by design (the
   start is the final layout itself) and ``clocks`` on port skew, which the
   frozen tree carries into B0 (A0's open item).
+
+Route from DEF on run 8's database
+----------------------------------
+
+The writer's crash was taken up again on run 8's ECO (``build/b0`` of the
+clone ``/work/run8``, eight threads). Each step below is in a commit of its
+own, in this order.
+
+1. Commit 764f5af: a preparation session writes the ECO's layout as DEF and
+   guides, and the route reads those instead of the database; only the
+   changed cells' nets and nets named by markers are freed (``B0_FREE_UM``
+   0). ``make b0`` then ran the ECO (468 cells changed, as before) and the
+   first route: 844 nets, 73,420 held (1,644 of them clock nets), 15 minutes
+   to 9 shorts on M2, each between a new net and a held one, and no crash.
+   ``check_supplies`` then stopped the session, because a layout read from
+   DEF carries no supply connection rules (commit 5c4a1c9 sets them).
+2. The second attempt, run by hand with the 9 held nets freed, reached no
+   violation in 14 minutes (809, 102, 48, 5, 5, 0 markers a pass). Its
+   layout, however, had wires only on the 853 routed nets: the router's
+   writer drops the wires of the nets that it holds. The timing of that
+   layout read hold at -53 ps, since the clock nets had lost their wires.
+3. Commit e808c8c: the route's DEF and the input DEF are spliced
+   (``flow/scripts/def_splice.py``: 853 routed nets, 73,488 kept), and a
+   finishing session writes the database. On the splice of the second
+   attempt every net with two or more pins had wires, and the project's
+   frozen check found the 12 SRAMs, the 1,644 clock nets and the 12,849
+   cells on them as in A0 (390 of A0's nets with other wires). Extracted,
+   hold was +0.59 ps at FF, but 7 nets were over 130 ps (worst 284 ps on
+   ``wire17055``, an HB1xp67 driving 63 µm) and setup at SS was -1.98 ps.
+   The ECO had read A0's SPEF without placement estimates, so its new nets
+   had no wire load. The same commit estimates first (the SPEF then
+   overrides every net that it holds; A0's timing before the repair was
+   unchanged to the digit) and keeps the HB cells out of the slew repair; on
+   the ECO alone that gave 456 changed cells, the slew buffers BUFx2 to
+   BUFx12.
+4. ``make b0-own-checks``, the netlist simulations and ``signoff run
+   signoff/taipan_tex_b0.toml -j 4 --out build/signoff-b0-dev`` on the
+   spliced layout of step 3 (the ECO before its fix): every own check but the
+   B0 margin passed (touched 468, 0.643%; frozen 0 differences; clock tree at
+   three corners and two modes; reset and scan simulations). The sign-off
+   command gave ``SIGNOFF FAIL``, 25 passed, with ``frozen`` passing and
+   these failed: ``slack`` (setup at SS -1.98 ps, hold at FF -1.94 ps on 6
+   input paths through the HB1 nets), ``electrical`` (14 pins over 130 ps
+   at SS), ``routing`` (131 markers: corner spacing and end-of-line, each
+   between a routed and a kept net), ``drc`` (M2.S.6 and M3.S.6, corner to
+   corner) and ``record`` (no recorded row for ``taipan_tex-b0`` yet).
+5. Commit 582f80d: the router's rule check on each spliced layout
+   (``flow/scripts/b0_drc.tcl``), and a setup margin of 5 ps in the ECO. On
+   step 3's splice the check found 815 markers, 149 of them naming a routed
+   net, and noted 123 kept nets; it failed as it should.
+6. Commit a89ac71: the cause of the markers. The held copies are made with
+   OpenROAD's wire-path iterator, which skips the router's RECT patches
+   (shown on net ``_000517_``, whose two M2 patches were missing from the
+   copy), so the router did not see them. The patches are now listed from
+   the input DEF and added to the copies.
+
+Steps 5 and 6 had not run through a route when this part was written; their
+first route is the B0 half of run 9.
+
+Also learnt, and not repeated: the rule check of step 5 and the sign-off run
+of step 4 ran outside the lock that keeps memory-heavy work apart, beside
+run 9's routed ECO, and the kernel's out-of-memory killer ended that ECO
+(exit 137). Run 9 was resumed from its routed database by a second
+``make signoff``.

@@ -3,11 +3,10 @@ set reports $build/reports
 set platform $::env(PLATFORM_DIR)
 
 # ROUTING RULES ON THE SPLICED LAYOUT
-# The router holds the kept nets as special wires and, against those, enforces no corner spacing or
-# end-of-line rule: run 8's first spliced layout had 131 such markers, each between a routed net and a
-# kept one, that the route itself had not reported. The router's own rule check runs here on the
-# spliced layout, with every net plain. The kept nets in its markers are noted, and the next attempt
-# routes them as well.
+# Run 8's first spliced layout had 131 corner-spacing and end-of-line markers, each between a routed
+# net and a kept one, that the route itself had not reported: the held copies lacked the router's
+# patches. The router's own rule check runs here on the spliced layout, with every net plain. The kept
+# nets in its markers are noted, and the next attempt routes them as well.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_128x64} {
@@ -31,7 +30,7 @@ puts "B0: $markers markers on the spliced layout"
 # Only markers that name a routed net are judged. Read this way the check also gives markers that
 # name kept nets alone, most of them on one net, such as a port net at the die's edge or a clock net
 # held to its non-default rule: 666 of 815 on run 8's first spliced layout, where the sign-off
-# command's routing check reported 135 markers, every one naming a routed net. They are counted and
+# command's routing check reported 131 markers, every one naming a routed net. They are counted and
 # left.
 set handle [open $reports/route_nets.txt]
 set routed [dict create]
