@@ -110,3 +110,19 @@ folder under ``build/views`` and failed.
        ``func_SS.sdc`` was written
      - FAIL, setup from the inputs +147.41 ps against +47.41 ps, and make
        deletes the SDC
+   * - ``flow/scripts/def_splice.py``
+     - run 8's B0 route output against its input DEF, the output written from
+       a database that kept the supply nets only under SPECIALNETS (before
+       the supply rule was added)
+     - "the two files have different nets", exit 1
+   * - ``flow/scripts/def_patches.py``
+     - run 8's B0 route input, before the reader took the ``TAPER`` keyword
+     - one "unread RECT item" line for each tapered patch of the clock nets,
+       exit 1
+   * - opens check in ``flow/scripts/b0_finish.tcl``
+     - run 8's B0 route output alone, whose held nets had lost their wires
+     - "73411 nets have no wires", exit 1
+   * - ``flow/scripts/b0_drc.tcl``
+     - run 8's first spliced B0 layout, routed against held copies without
+       the router's patches
+     - 815 markers, 149 naming a routed net; 123 kept nets noted, exit 1
