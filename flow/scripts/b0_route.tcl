@@ -75,8 +75,12 @@ set tech [ord::get_db_tech]
 set patches 0
 set handle [open $build/route_patches.txt]
 while {[gets $handle line] >= 0} {
-  lassign $line name layer x1 y1 x2 y2
+  # Split as plain words, so that the backslashes of escaped names stay as the DEF reader keeps them.
+  lassign [split $line] name layer x1 y1 x2 y2
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
   if {$net eq "NULL"} {
     error "patch on unknown net $name"
   }
