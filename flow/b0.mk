@@ -48,17 +48,19 @@ $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.stamp
 	  echo "B0 detailed route, attempt $$attempt"; \
 	  $(RUN_OPENROAD) $(SCRIPTS)/b0_route_prep.tcl -log $(B0_LOGS)/b0_route_prep_$$attempt.log > /dev/null || break; \
 	  $(PYTHON) $(SCRIPTS)/def_patches.py --def $(B0_BUILD)/route_in.def --out $(B0_BUILD)/route_patches.txt || break; \
-	  if $(HEAVY_PREFIX) $(RUN_OPENROAD) $(SCRIPTS)/b0_route.tcl -log $(B0_LOGS)/b0_route_$$attempt.log > /dev/null; then \
+	  if $(HEAVY_PREFIX) $(RUN_OPENROAD) $(SCRIPTS)/b0_route.tcl -log $(B0_LOGS)/b0_route_$$attempt.log \
+	    > $(B0_LOGS)/b0_route_$$attempt.out 2>&1; then \
 	    $(PYTHON) $(SCRIPTS)/def_splice.py --base $(B0_BUILD)/route_in.def --routed $(B0_BUILD)/route_out.def \
 	      --nets $(B0_REPORTS)/route_nets.txt --out $(B0_BUILD)/route_spliced.def | tee $(B0_LOGS)/def_splice_$$attempt.log || break; \
-	    if $(HEAVY_PREFIX) $(RUN_OPENROAD) $(SCRIPTS)/b0_drc.tcl -log $(B0_LOGS)/b0_drc_$$attempt.log > /dev/null; then \
+	    if $(HEAVY_PREFIX) $(RUN_OPENROAD) $(SCRIPTS)/b0_drc.tcl -log $(B0_LOGS)/b0_drc_$$attempt.log \
+	      > $(B0_LOGS)/b0_drc_$$attempt.out 2>&1; then \
 	      routed=1; break; \
 	    fi; \
 	    cp $(B0_REPORTS)/b0_drc.rpt $(B0_REPORTS)/b0_drc_$$attempt.rpt; \
-	    grep -q 'noted for the next attempt' $(B0_LOGS)/b0_drc_$$attempt.log || break; \
+	    grep -q 'noted for the next attempt' $(B0_LOGS)/b0_drc_$$attempt.out || break; \
 	    continue; \
 	  fi; \
-	  grep -q 'DRT-1231\|noted for the next attempt' $(B0_LOGS)/b0_route_$$attempt.log || break; \
+	  grep -q 'DRT-1231\|noted for the next attempt' $(B0_LOGS)/b0_route_$$attempt.out || break; \
 	  sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(B0_LOGS)/b0_route_$$attempt.log \
 	    >> $(B0_REPORTS)/drt_access_pins.txt; \
 	done; \

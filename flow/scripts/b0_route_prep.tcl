@@ -48,7 +48,16 @@ set freed 0
 if {[file exists $marker_nets]} {
   set handle [open $marker_nets]
   foreach name [split [string trim [read $handle]] \n] {
-    incr freed [free_net [$block findNet $name]]
+    # Names come from the route session, which read DEF: a port net's name there keeps the DEF's
+    # escapes, which the database's own name lacks.
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "marker net $name is not in the layout"
+    }
+    incr freed [free_net $net]
   }
   close $handle
 }
