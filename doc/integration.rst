@@ -9,9 +9,10 @@ and west edges. These notes give what a parent needs in order to place, clock,
 reset, constrain, power and check the block, and say what each hand-off view
 was built from.
 
-Revision A0 is signed off: run 8's whole sign-off gives SIGNOFF PASS, and
-the views below are built from run 8's database. Revision B0 has no database
-and no views yet.
+Revision A0 is signed off: run 8's and run 9's whole sign-off runs each give
+SIGNOFF PASS, and the views below are built from run 8's database; run 9's
+views were not built. ``make views-b0`` builds revision B0's views the same
+way from its database and SDCs (section Hand-off views).
 
 Outline and pins
 ----------------
@@ -449,5 +450,6 @@ What was not done:
   access through the obstructions are unproven.
 - No parent has timed the block through the models against flat timing, so
   the models' error against the netlist is unmeasured.
-- The B0 views are not built. They come from B0's database and SDCs in the
-  same way.
+- The B0 views come from B0's database (``build/b0``) and SDCs
+  (``sdc/func_b0.sdc``, ``sdc/shift_b0.sdc``) by ``make views-b0``; see the
+  run record of run 9 for whether they were built.

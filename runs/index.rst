@@ -117,3 +117,13 @@ mode; hold is at FF. Area is cells and macros.
      - not run
      - (run 7)
      - ``b0_dev.rst``
+   * - 9
+     - 2bae148 to e70833b, from a clean clone
+     - A0: detailed route, routed ECO, GDS, whole sign-off (``--record``)
+     - +30.9
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 24,064
+     - ``r09_route.rst``
