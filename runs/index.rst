@@ -127,3 +127,13 @@ mode; hold is at FF. Area is cells and macros.
      - 0
      - 24,064
      - ``r09_route.rst``
+   * - 9, B0
+     - e70833b
+     - B0 ECO and route on run 9's A0: one short left against a frozen clock wire; no B0 database
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1 router marker
+     - not run
+     - ``r09_route.rst``

@@ -120,3 +120,38 @@ The routed ECO changed 9 cells where run 8's changed 10, so run 9 is not a
 copy of run 8 at the same thread count; the figures differ by under 1.2 ps.
 
 .. image:: r09_final.png
+
+B0
+--
+
+``make signoff-b0`` at commit e70833b (ten threads, the route and rule check
+under the memory lock) on run 9's A0 database:
+
+- A0 at the B0 constraints, on its own extraction (``eco_before.txt``): the
+  own margin check had found 19 hold endpoints short at 10 ps and 10 signal
+  nets over 130 ps.
+- ECO (``b0_eco.tcl`` with placement estimates, no HB cells in the slew
+  repair, setup margin 5 ps): 174 slew buffers in 99 nets, 5 resized, hold
+  buffers for 244 endpoints, no setup violation; 417 of 72,819 instances
+  changed (0.57%, against 2%), 754 nets lose their wires.
+- Route, attempt 1: 758 nets routed, 73,452 held (1,644 clock nets) with
+  109,918 patches added to the copies. 760, 82, 50, 17, 17 and then 13
+  markers a pass to the twelfth pass, on M2 (7 shorts, 5 end-of-line
+  keep-out, 1 spacing); 9 kept nets noted, one of them a clock net, which the
+  preparation may not free.
+- Route, attempt 2: 766 nets (8 more freed). One marker from the fifth pass
+  on: a short on M2 at (18.022, 107.406) to (18.068, 107.424) µm between the
+  clock net ``clknet_4_8_0_u_registers.g_descriptor\[4\].descriptor_clk`` and
+  ``net16952``. ``net16952`` is driven by ``wire16974``, a BUFx4f that the
+  B0 slew repair added and placed at (17.658, 107.190) to (18.090, 107.460)
+  µm, with its output pin under the clock net's M2 wire.
+- Attempt 3 started with the same nets and was stopped, since a marker on a
+  clock net cannot be mended by routing: clock nets stay held.
+
+No B0 database was written, so B0's extracted timing, ``b0-checks``, GDS,
+``signoff run signoff/taipan_tex_b0.toml`` and ``make views-b0`` have not run
+on run 9. The rule check on a spliced layout (``b0_drc.tcl``) has not yet run
+on a layout routed with the patches in the held copies. The next fix is in
+the ECO's placement: keep each changed cell's pins clear of clock-net wires
+on M1 and M2 (for example by a placement blockage under those wires while
+the changed cells are legalized), then route again.
