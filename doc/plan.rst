@@ -1324,7 +1324,12 @@ Three further faults showed on the way, each with its remedy in the scripts:
   in 14 minutes at eight threads.
 
 Clock nets are never freed, so the tree's wires cannot move, and the
-project's frozen check compares every clock net's wires with A0's. A pin
+project's frozen check compares every clock net's wires with A0's. That
+leaves one open fault: a changed cell may be legalized with a pin under a
+clock net's M1 or M2 wire, which no route can then reach without a short. Run
+9's B0 route ended so, with one short between a clock net and the output of
+a new slew buffer (run record *Run 9*). The placement of the changed cells
+must keep their pins clear of clock-net wires; that step is not yet written. A pin
 named in DRT-1231 also frees its net on the next attempt. ``B0_FREE_UM``
 (default 0) would in addition free the signal nets of every cell within that
 distance of a changed cell; at 1 µm that was 11,949 nets on run 7's database,
