@@ -157,7 +157,38 @@ puts "B0: [llength $changed] cells added or resized, $removed removed"
 foreach inst $changed {
   dpl::set_padding_inst $inst 1 1
 }
+
+# CLOCK WIRES
+# A changed cell whose pin lies under a clock net's M1 or M2 wire cannot be reached without a short,
+# and clock nets keep their wires: run 9's B0 route ended on such a short at a new slew buffer's
+# output. Every M1 and M2 shape of a clock net, and every V1 and V2 via on one, is therefore a
+# placement blockage while the changed cells are legalized. The unchanged cells are locked, so only
+# the changed ones are kept off those places.
+set clock_blockages {}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net $clock_nets {
+  if {[$net getWire] eq "NULL"} continue
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M1 M2}} continue
+      } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
+        continue
+      }
+      lappend clock_blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
+puts "B0: [llength $clock_blockages] clock-wire shapes on M1 and M2 block the changed cells"
 detailed_placement
+foreach blockage $clock_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
