@@ -1308,14 +1308,21 @@ Three further faults showed on the way, each with its remedy in the scripts:
   spacing on M2, 57 on M3, one on M4, four end-of-line on M3),
   each between a routed net and a kept one. The held copies walk each wire
   with OpenROAD's wire-path iterator, which skips the router's patches (the
-  DEF's RECT items, 109,352 on run 8), so the router never saw them. The
-  patches are now listed from the input DEF (``flow/scripts/def_patches.py``)
-  and added to the copies. As a check of the result, the router's own rule
+  DEF's RECT items, 109,352 on run 8); the patches are now listed from the
+  input DEF (``flow/scripts/def_patches.py``) and added to the copies. That
+  was not the cause: on run 9 the splice still had 159 such markers. Against
+  special wiring the router enforces short and spacing rules but, as far as
+  these runs show, not corner spacing or end of line. The router's own rule
   check (``drt::check_drc``, ``flow/scripts/b0_drc.tcl``) runs on every
-  spliced layout with all nets plain; the kept nets in markers that name a
-  routed net go to the next attempt. On run 8's first splice it found 149
+  spliced layout with all nets plain, and the kept nets in markers that name
+  a routed net go to the next attempt. On run 8's first splice it found 149
   such markers, and 666 more that name only kept nets, which it counts and
-  leaves (the sign-off command reported none of those).
+  leaves (the sign-off command reported none of those). Freeing the named
+  nets does not converge: the next attempt routes them blind in the same way
+  (run 9: 110 nets freed, and the attempt stopped). The next step is a repair
+  route on the spliced layout with every signal net plain and only the clock
+  nets held, so that the router sees every rule and works only where the
+  markers are; the DRT-1231 loop frees any pin that loses its access.
 - Kept wires are fixed to the router, so a kept wire too close to a new pin
   leaves a marker that no pass mends (9 shorts on M2 in run 8's first
   attempt, each between a new net and a kept one). The stage notes the kept
@@ -1328,8 +1335,11 @@ project's frozen check compares every clock net's wires with A0's. That
 leaves one open fault: a changed cell may be legalized with a pin under a
 clock net's M1 or M2 wire, which no route can then reach without a short. Run
 9's B0 route ended so, with one short between a clock net and the output of
-a new slew buffer (run record *Run 9*). The placement of the changed cells
-must keep their pins clear of clock-net wires; that step is not yet written. A pin
+a new slew buffer (run record *Run 9*). The ECO now blocks every clock-net
+shape on M1 and M2, and every V1 and V2 via on a clock net, while the changed
+cells are legalized: on run 9's ECO, 71 of 417 changed cells overlapped such a
+shape before and none after, and the next route had no marker on a clock
+net. A pin
 named in DRT-1231 also frees its net on the next attempt. ``B0_FREE_UM``
 (default 0) would in addition free the signal nets of every cell within that
 distance of a changed cell; at 1 µm that was 11,949 nets on run 7's database,

@@ -128,12 +128,12 @@ mode; hold is at FF. Area is cells and macros.
      - 24,064
      - ``r09_route.rst``
    * - 9, B0
-     - e70833b
-     - B0 ECO and route on run 9's A0: one short left against a frozen clock wire; no B0 database
+     - e70833b and a2cf2be
+     - B0 ECO and route on run 9's A0: a short against a frozen clock wire, then 159 rule-check markers on the splice; no B0 database
      - not run
      - not run
      - not run
      - not run
-     - 1 router marker
+     - 159 markers (rule check)
      - not run
      - ``r09_route.rst``

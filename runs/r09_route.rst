@@ -148,10 +148,26 @@ under the memory lock) on run 9's A0 database:
 - Attempt 3 started with the same nets and was stopped, since a marker on a
   clock net cannot be mended by routing: clock nets stay held.
 
+A third ``make signoff-b0``, at commit a2cf2be, placed the changed cells
+with every clock-net shape on M1 and M2 (and every V1 and V2 via on a clock
+net) as a placement blockage, 50,889 shapes:
+
+- ECO: the same 417 changed cells; none overlaps a clock-net shape on M1 or
+  M2, where 71 had before; largest move in legalization 17.6 µm.
+- Route, attempt 1: 11 markers left, none on a clock net; 7 kept nets noted.
+- Route, attempt 2: 765 nets; 712, 63, 33, 5, 5 and 0 markers a pass. The
+  splice gave 765 routed and 73,522 kept nets. The rule check on the spliced
+  layout then found 768 markers, 159 of them naming a routed net (mostly
+  corner spacing on M2 and M3 and end-of-line keep-out on M2), and noted 110
+  kept nets.
+- Attempt 3, with those 110 nets freed, was stopped: each attempt routes the
+  freed nets against held wires as blind as the last, so the loop does not
+  converge.
+
 No B0 database was written, so B0's extracted timing, ``b0-checks``, GDS,
 ``signoff run signoff/taipan_tex_b0.toml`` and ``make views-b0`` have not run
-on run 9. The rule check on a spliced layout (``b0_drc.tcl``) has not yet run
-on a layout routed with the patches in the held copies. The next fix is in
-the ECO's placement: keep each changed cell's pins clear of clock-net wires
-on M1 and M2 (for example by a placement blockage under those wires while
-the changed cells are legalized), then route again.
+on run 9. The patches in the held copies did not remove the markers (159
+against 149 on run 8's first splice), so the router does not enforce corner
+spacing or end of line against special wiring. The next step is a repair
+route on the spliced layout with every signal net plain and only the clock
+nets held (plan, Revision B0).

@@ -4,9 +4,9 @@ set platform $::env(PLATFORM_DIR)
 
 # ROUTING RULES ON THE SPLICED LAYOUT
 # Run 8's first spliced layout had 131 corner-spacing and end-of-line markers, each between a routed
-# net and a kept one, that the route itself had not reported: the held copies lacked the router's
-# patches. The router's own rule check runs here on the spliced layout, with every net plain. The kept
-# nets in its markers are noted, and the next attempt routes them as well.
+# net and a kept one, that the route itself had not reported: against the held copies the router does
+# not enforce those rules. The router's own rule check runs here on the spliced layout, with every net
+# plain. The kept nets in its markers are noted, and the next attempt routes them as well.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_128x64} {

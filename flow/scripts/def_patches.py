@@ -2,10 +2,11 @@
 "net layer x1 y1 x2 y2" in database units.
 
 B0's route holds the kept nets by copying their wires into special wires. OpenROAD's wire-path
-iterator, which the copy walks, skips the router's patches, so without this list the router did not
-see them and laid new wires too close to them (corner-spacing and end-of-line markers between new
-and kept nets once the kept wires were put back). flow/scripts/b0_route.tcl adds these rectangles to
-the copies. The script fails on a RECT item that it cannot read."""
+iterator, which the copy walks, skips the router's patches, so without this list the copies lack
+them. flow/scripts/b0_route.tcl adds these rectangles to the copies. Adding them did not remove the
+corner-spacing and end-of-line markers between new and kept nets on the spliced layout (run 9: 159
+markers naming a routed net, against 149 without them on run 8). The script fails on a RECT item
+that it cannot read."""
 
 import argparse
 import re

@@ -27,15 +27,16 @@ the signal slew limit to 130 ps, is **not signed off**, and release 1.0 is
 **not declared**. In run 9 the B0 ECO on A0's final database changed 417 of
 72,819 instances (0.57% against 2%: 174 slew buffers, 5 resized, the rest
 hold buffers), and the route of only the B0 nets, with every other net held,
-came down to one marker in its second attempt: a short on M2 at (18.02,
-107.41) µm between the frozen clock net
-`clknet_4_8_0_u_registers.g_descriptor[4].descriptor_clk` and `net16952`,
-whose new driver `wire16974` (a B0 slew buffer) was placed with its output
-pin under that clock wire. Clock nets are never rerouted, so further route
-attempts cannot mend it; the run was stopped after the second attempt. No B0
-database exists, so B0's timing, own checks, sign-off and views have not run
-on run 9. The fix, not yet written, is in the ECO's placement: keep the
-changed cells' pins clear of clock-net wires (`runs/r09_route.rst`, B0).
+came down to one short on M2 between a frozen clock net and the output pin
+of a new slew buffer placed under its wire. With the clock nets' M1 and M2
+shapes blocking the changed cells' placement (commit a2cf2be), the route of
+765 nets reached no violation, but the router's rule check on the spliced
+layout found 159 corner-spacing and end-of-line markers between new and kept
+wires, which the router does not enforce against the held copies, and
+freeing those nets does not converge. No B0 database exists, so B0's timing,
+own checks, sign-off and views have not run. The next step is a repair route
+on the spliced layout with only the clock nets held (plan, Revision B0;
+`runs/r09_route.rst`, B0).
 
 | Target | Specification | A0, run 9 | Source |
 | --- | --- | --- | --- |
@@ -125,9 +126,7 @@ to a cache folder.
   work ran beside that ECO outside the lock.
 - B0 routes only its own nets by holding every other net as special wires in
   a session read from DEF, then splicing A0's wires back
-  (plan, Revision B0). The hold copies follow OpenROAD's wire-path walk plus
-  the DEF's patches; any other wire item that the walk skips would again be
-  invisible to the router. The router's rule check on the spliced layout
+  (plan, Revision B0). The router's rule check on the spliced layout
   judges only markers that name a routed net; 666 markers naming only kept
   nets (clock nets under their non-default rule, port nets at the edge) were
   counted on run 8's first splice and left, as the sign-off command reported
@@ -144,13 +143,13 @@ to a cache folder.
   placement blockage on 31/0, which is not an ASAP7 layer; the SRAM cells in
   it are empty, as the kit gives them.
 - Run 9's A0 was built from a clean clone by `make signoff`, resumed once
-  after the out-of-memory stop; its B0 half was run again twice by `make
-  signoff-b0` after two B0 script faults were mended, and stopped on the
-  clock-wire short (`runs/r09_route.rst`). No single `make signoff` has run
+  after the out-of-memory stop; its B0 half was run three more times by
+  `make signoff-b0` as B0 faults were mended, and stopped without a B0
+  database (`runs/r09_route.rst`). No single `make signoff` has run
   both halves through, and `make signoff` fails at its B0 half.
-- B0's placement of its new cells takes no account of the frozen clock
-  wires above them, which is what left run 9's B0 route one short that it
-  may not mend.
+- B0's route among held copies does not converge: the router does not
+  enforce corner spacing or end of line against special wiring, so each
+  spliced layout carries new markers between new and kept wires.
 - Some code is written twice: the delay-cell patch of the routed ECO in
   `flow/scripts/eco.tcl` and `flow/scripts/b0_eco.tcl`, and the map drawing
   in `flow/scripts/layout_image.py` and `flow/scripts/signoff_summary.py`.
