@@ -16,8 +16,8 @@ L-shaped outline.
 Revision A0 is **signed off**: run 9, built from a clean clone with an empty
 build folder, gives `SIGNOFF PASS` for `taipan_tex` with 28 checks passed
 (`signoff run signoff/taipan_tex.toml --record`, `runs/signoff.csv`), and
-every own script passes on its final layout and netlist. Nothing stands in
-`signoff/pending`. The A0 figures below are run 9's (`runs/r09_route.rst`,
+every own script passes on its final layout and netlist. `signoff/pending`
+holds no A0 row; it lists B0's misses with the figures of their last runs. The A0 figures below are run 9's (`runs/r09_route.rst`,
 summary and worst paths in `runs/a0/`); the run table is `runs/index.rst`.
 RTL freeze stands at commit ae07104 with one change for the rtl check's
 report (commit a07045d, plan, RTL freeze).
