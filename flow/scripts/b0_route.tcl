@@ -31,7 +31,12 @@ read_constraints sdc/func_b0.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# Copies a net's wires into special wires of the net, shape for shape.
+# Copies a net's wires into special wires of the net, shape for shape. The router reads a special
+# wire of shape type NONE as a path whose ends extend by half its width, so that each held copy was
+# half a width longer at both ends than the wire that it stands for; against those phantom ends the
+# router laid new wires that broke corner spacing and end-of-line rules at the real ends (159 markers
+# on run 9's spliced layout). A copy of any other shape type is read truncated, as the box itself,
+# so the copies are COREWIRE.
 proc hold_wire {net} {
   set swire [odb::dbSWire_create $net ROUTED]
   set paths [odb::dbWirePathItr]
@@ -49,7 +54,7 @@ proc hold_wire {net} {
         }
         odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
       }
     }
   }
@@ -85,7 +90,7 @@ while {[gets $handle line] >= 0} {
     error "patch on unknown net $name"
   }
   if {![$net isSpecial]} continue
-  odb::dbSBox_create [lindex [$net getSWires] 0] [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+  odb::dbSBox_create [lindex [$net getSWires] 0] [$tech findLayer $layer] $x1 $y1 $x2 $y2 COREWIRE
   incr patches
 }
 close $handle
