@@ -27,11 +27,14 @@ if {$category eq "NULL" || ![file exists $report]} {
 set markers [$category getMarkerCount]
 puts "B0: $markers markers on the spliced layout"
 
-# Only markers that name a routed net are judged. Read this way the check also gives markers that
-# name kept nets alone, most of them on one net, such as a port net at the die's edge or a clock net
-# held to its non-default rule: 666 of 815 on run 8's first spliced layout, where the sign-off
-# command's routing check reported 131 markers, every one naming a routed net. They are counted and
-# left.
+# Only markers between two nets, one of them routed, are judged. Read this way the check also gives
+# markers that name kept nets alone, and markers that name one net alone, routed or kept: an 8 nm
+# spacing "gap" inside one net, with end-of-line markers at the same place, where the DEF holds a
+# wire across the gap (net10242 on run 9's spliced layout: an M2 wire from x 37.377 to 37.413 um,
+# the marker from 37.391 to 37.399 um; 10 such gaps on routed nets and 119 on kept ones, and 610
+# markers in all that named kept nets alone). The sign-off command's routing check reported none of
+# those on run 8's spliced layout, where it reported 131 markers, each between a routed and a kept
+# net, and it passes A0, whose wires give the same kind. They are counted and left.
 set handle [open $reports/route_nets.txt]
 set routed [dict create]
 foreach name [split [string trim [read $handle]] \n] {
@@ -40,12 +43,14 @@ foreach name [split [string trim [read $handle]] \n] {
 close $handle
 set ours 0
 set theirs 0
+set single 0
 set named {}
 set handle [open $report]
 foreach line [split [read $handle] \n] {
   if {![regexp {^\s*srcs:\s*(.*)$} $line match sources]} continue
   set nets {}
-  foreach source [split [string trim $sources]] {
+  set all [lsort -unique [split [string trim $sources]]]
+  foreach source $all {
     if {[string match net:* $source]} {
       lappend nets [string range $source 4 end]
     }
@@ -60,6 +65,10 @@ foreach line [split [read $handle] \n] {
     incr theirs
     continue
   }
+  if {[llength $all] < 2} {
+    incr single
+    continue
+  }
   incr ours
   foreach name $nets {
     if {![dict exists $routed $name] && [lsearch -exact $named $name] < 0} {
@@ -68,7 +77,7 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
-puts "B0: $ours markers name a routed net, $theirs name only kept wires"
+puts "B0: $ours markers between a routed net and another net, $single name one routed net alone, $theirs name only kept wires"
 if {$ours == 0} {
   exit 0
 }
@@ -76,6 +85,6 @@ if {[llength $named]} {
   set handle [open $reports/drt_marker_nets.txt a]
   puts $handle [join $named \n]
   close $handle
-  error "the spliced layout has $ours markers on routed nets; [llength $named] kept nets in them are noted for the next attempt"
+  error "the spliced layout has $ours markers between a routed net and another net; [llength $named] kept nets in them are noted for the next attempt"
 }
-error "the spliced layout has $ours markers on routed nets, see $report"
+error "the spliced layout has $ours markers between a routed net and another net, see $report"
