@@ -26,7 +26,7 @@ views:
 	@ls -l $(VIEWS_FILES)
 	@cat $(VIEWS_WORK)/*.time
 
-views-files: $(VIEWS_FILES)
+views-files: $(VIEWS_FILES) $(VIEWS_WORK)/corners.pass
 
 # Like the flow's stamps, but kept in the views' folder, so that a source folder is only read.
 define views_stamp
@@ -125,6 +125,15 @@ $(VIEWS_OUT)/$(TOP)_%.lib: $(VIEWS_OUT)/func_%.sdc $(VIEWS_OUT)/$(TOP).lef $(VIE
 	VIEWS_LEF=$(VIEWS_OUT)/$(TOP).lef VIEWS_LIBERTY=$@ VIEWS_REPORT=$(VIEWS_WORK)/liberty_$*.txt \
 	  $(VIEWS_OPENROAD) flow/checks/views_liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 || { tail -3 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
 	@tail -1 $(VIEWS_WORK)/liberty_$*.log
+
+# One session a corner: with several corners loaded, the fast model would get the slow corner's
+# clock-to-output and hide hold misses at the parent. The three models are read back together, and
+# every clock-to-output arc must be slower at SS than at TT, and at TT than at FF.
+$(VIEWS_WORK)/corners.pass: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).lib) flow/checks/views_corners.py
+	@rm -f $@
+	$(PYTHON) flow/checks/views_corners.py --ss $(VIEWS_OUT)/$(TOP)_SS.lib --tt $(VIEWS_OUT)/$(TOP)_TT.lib \
+	  --ff $(VIEWS_OUT)/$(TOP)_FF.lib --report $(VIEWS_WORK)/corners.txt
+	@touch $@
 
 # REVISION B0
 # The same views from B0's final files and constraints.
