@@ -126,3 +126,9 @@ folder under ``build/views`` and failed.
      - run 8's first spliced B0 layout, routed against held copies without
        the router's patches
      - 815 markers, 149 naming a routed net; 123 kept nets noted, exit 1
+   * - ``flow/checks/views_corners.py``
+     - run 9's A0 models with the SS model given as the FF one; the FF model
+       replaced by an empty library
+     - "290 of 290 clock-to-output arcs not slower at SS than TT than FF",
+       exit 1; "FF model has no clock-to-output arc", exit 1 (on the true
+       models: PASS, 290 arcs)
