@@ -10,10 +10,6 @@ read_corner_libraries {slow SS typical TT fast FF}
 read_db $::env(B0_START_DB)
 source $scripts/layer_rc.tcl
 
-# CONSTRAINTS
-set ::scan_en_free 1
-set ::clock_tree_built 1
-read_constraints sdc/func_b0.sdc
 set_repair_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -36,6 +32,15 @@ estimate_parasitics -placement
 foreach corner {slow typical fast} {
   read_spef -corner $corner $build/a0.spef
 }
+
+# CONSTRAINTS
+# Read once the parasitics are in. The port budgets take as reference the register nearest the
+# clock's mean arrival, chosen when the SDC is read: read before the parasitics, the SDC chose another
+# register than sign-off does, and the ECO saw 5 ps more hold slack on fill_data paths than sign-off
+# (run 9's first B0 sign-off: hold -2.5 ps at FF on 7 fill_data endpoints that the ECO had left).
+set ::scan_en_free 1
+set ::clock_tree_built 1
+read_constraints sdc/func_b0.sdc
 
 write_report $reports/eco_before.txt {
   timing_summary "A0, extracted, at the B0 constraints"

@@ -20,10 +20,6 @@ read_def $build/route_spliced.def
 source $scripts/layer_rc.tcl
 set block [ord::get_db_block]
 
-# CONSTRAINTS
-set ::scan_en_free 1
-set ::clock_tree_built 1
-read_constraints sdc/func_b0.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # OPENS
@@ -59,6 +55,11 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/final.v
 # REPORTS
 # Extraction comes after the database is written, because it drops the router's patches.
 extract_routed $reports/eco_after.spef {slow typical fast}
+# The constraints come after the parasitics, so that the port budgets take the reference register
+# that sign-off takes (see flow/scripts/b0_eco.tcl).
+set ::scan_en_free 1
+set ::clock_tree_built 1
+read_constraints sdc/func_b0.sdc
 write_report $reports/eco_after.txt {
   timing_summary "B0, extracted"
 }
