@@ -1218,8 +1218,15 @@ ECO steps
 2. ``flow/scripts/b0_eco.tcl`` removes the fillers, estimates every net from
    the placement and then reads the SPEF for each corner over the estimates,
    so that kept nets are timed on A0's extraction and every net that the
-   repairs make or change gets an estimate. It reads the B0 constraints with
-   ``scan_en`` free. Every clock net and every cell that drives one is set
+   repairs make or change gets an estimate. It then reads the B0 constraints
+   with ``scan_en`` free. The order matters: the port budgets take as
+   reference the register nearest the clock's mean arrival, chosen when the
+   SDC is read, and read before the parasitics the SDC chose another register
+   than sign-off does. On run 9's first B0 layout that hid 7 ps of hold at FF
+   on the ``fill_data`` inputs: the ECO left 7 endpoints that sign-off then
+   failed at -2.5 ps, with the same cells and wires (an STA session on that
+   layout gave +4.76 ps with the SDC read first and -2.53 ps with it read
+   after the SPEF). Every clock net and every cell that drives one is set
    dont_touch. Slew is repaired without the HB delay cells, then hold, then
    setup with the registers kept as well, and any hold endpoint left short
    gets a delay cell. The unchanged cells are locked while the changed ones
@@ -1312,17 +1319,31 @@ Three further faults showed on the way, each with its remedy in the scripts:
   input DEF (``flow/scripts/def_patches.py``) and added to the copies. That
   was not the cause: on run 9 the splice still had 159 such markers. Against
   special wiring the router enforces short and spacing rules but, as far as
-  these runs show, not corner spacing or end of line. The router's own rule
-  check (``drt::check_drc``, ``flow/scripts/b0_drc.tcl``) runs on every
-  spliced layout with all nets plain, and the kept nets in markers that name
-  a routed net go to the next attempt. On run 8's first splice it found 149
-  such markers, and 666 more that name only kept nets, which it counts and
-  leaves (the sign-off command reported none of those). Freeing the named
-  nets does not converge: the next attempt routes them blind in the same way
-  (run 9: 110 nets freed, and the attempt stopped). The next step is a repair
-  route on the spliced layout with every signal net plain and only the clock
-  nets held, so that the router sees every rule and works only where the
-  markers are; the DRT-1231 loop frees any pin that loses its access.
+  these runs show, not corner spacing or end of line. Freeing the named
+  nets did not converge (run 9: 110 nets freed, and the attempt stopped).
+  The cause was in the copies, not in the router's rules: the router reads a
+  special wire of shape type NONE as a path whose ends extend by half its
+  width, so each held copy, cut from a wire that already had its extensions,
+  stood half a width longer at both ends than the wire itself. New wires laid
+  against those phantom ends broke corner spacing and end of line at the real
+  ends. The copies are now of shape type COREWIRE, which the router reads as
+  the box itself. On run 9's database the route after that change left 5
+  shorts on M2 in its first attempt, each with a kept net at a new pin; the
+  second attempt, with those nets freed, reached no violation, and its splice
+  had 3 markers between a routed net and another net (corner spacing on M3,
+  end of line and minimum width on M2) where it had had 159.
+- The router's own rule check (``drt::check_drc``, ``flow/scripts/b0_drc.tcl``)
+  runs on every spliced layout with all nets plain, and the kept nets in
+  markers between a routed net and another net go to the next attempt.
+  Markers that name one net alone, an 8 nm spacing gap inside a net whose DEF
+  wire spans it, and markers that name only kept nets are counted and left:
+  the sign-off command's routing check reported none of either kind on run
+  8's splice and passes A0, whose wires give them too (on run 9's third
+  splice, 46 on one routed net and 610 on kept nets only). Markers between
+  routed nets alone name nothing that a next attempt could change, and the
+  router left none there in its own session; they are listed in
+  ``reports/b0_drc_left.txt`` and left to the sign-off command (run 9's third
+  attempt: one corner-spacing marker on M3).
 - Kept wires are fixed to the router, so a kept wire too close to a new pin
   leaves a marker that no pass mends (9 shorts on M2 in run 8's first
   attempt, each between a new net and a kept one). The stage notes the kept
