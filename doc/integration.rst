@@ -388,7 +388,7 @@ each check was seen to fail is in the run record *Own checks seen to fail*.
 
    * - View
      - Read back by
-     - Result (run 8's database)
+     - Result (run 9's A0 database)
    * - GDS
      - ``flow/checks/views_gds.py`` in KLayout: one top cell, inside the
        square, 12 SRAM instances, no mask shape in the notch
@@ -404,19 +404,27 @@ each check was seen to fail is in the run record *Own checks seen to fail*.
        the cell Liberty, every net with a load annotated, the hand-off SDC
        read with no unmatched name. Its port and design slacks must equal
        those of the project's SDC on the database within 0.02 ps
-     - pass, all six SDCs (at SS functional: setup +31.99 ps, hold
-       +12.31 ps, worst input path +49.38 ps, worst output path +69.51 ps)
+     - pass, all six SDCs (at SS functional: setup +30.95 ps, hold
+       +11.41 ps, worst input path +50.56 ps, worst output path +67.71 ps)
    * - Liberty
      - ``flow/checks/views_liberty.tcl`` in OpenROAD (``read_lef``,
        ``read_liberty``): a test top with one instance of the abstract, linked
        to the model without a warning, and setup and hold paths timed through
        the model from the inputs and to the outputs
      - pass, all three corners
+   * - Liberty, the three corners together
+     - ``flow/checks/views_corners.py``: every clock-to-output arc slower at
+       SS than at TT, and at TT than at FF, so that no model carries another
+       corner's delays
+     - pass, 290 arcs; largest clock-to-output 1,036.5 ps at SS, 739.3 ps
+       at TT, 571.5 ps at FF
 
-``make views`` on run 8's database (``build/flow`` of the clean clone, at
-commit f45f734) took about 3 minutes with four sessions at a time. The sizes
-below are run 7's, within 1% of run 8's (GDS 129.9 MB, LEF 82.7 kB, netlist
-10.8 MB, SPEF 118.3 MB, Liberty 354 kB):
+``make views`` on run 9's A0 database (``build/flow`` of the clean clone, at
+commit 889584f) took about 3 minutes with four sessions at a time. The sizes
+below are run 7's, within 1% of run 9's (GDS 130.0 MB, LEF 82.7 kB, netlist
+10.8 MB, SPEF 118.4 MB, Liberty 354 kB); run 9's times were 7 s for the GDS,
+15 s for the LEF, 24 s for the extraction, 37 to 49 s to measure each SDC's
+arrivals and 25 to 29 s to read it back, and 34 to 35 s for each model:
 
 .. list-table::
    :header-rows: 1
