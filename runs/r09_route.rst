@@ -171,3 +171,60 @@ against 149 on run 8's first splice), so the router does not enforce corner
 spacing or end of line against special wiring. The next step is a repair
 route on the spliced layout with every signal net plain and only the clock
 nets held (plan, Revision B0).
+
+B0, the held copies' phantom ends
+---------------------------------
+
+The markers between routed and kept nets came from the copies, not from the
+router's rules. The router reads a special wire of shape type NONE as a path
+whose ends extend by half its width, and each held copy, cut from a wire that
+already had its extensions, therefore stood half a width longer at both ends
+than the wire itself. New wires laid against those phantom ends broke corner
+spacing and end of line at the real ends. Commit fdd68f7 makes the copies
+COREWIRE, which the router reads as the box itself.
+
+A B0 build at that commit on run 9's A0 database (``make b0``, ten threads,
+the route under the memory lock), with the rule check's judgement of commit
+20f9dcf taken up from the third attempt:
+
+- ECO: as before, 417 changed instances and 754 nets without wires.
+- Route, attempt 1: 5 shorts on M2 left, each between a kept net and a new
+  pin; 5 kept nets noted.
+- Route, attempt 2: 763 nets, no violation. The splice's rule check found
+  3 markers between a routed net and another net (corner spacing on M3, end
+  of line and minimum width on M2) where run 9's earlier splice had 159, and
+  noted 3 kept nets. It also found 48 markers that name one routed net alone
+  and 610 that name only kept nets, none of which the sign-off command
+  reports (plan, Revision B0).
+- Route, attempt 3: 766 nets, no violation; the splice's rule check left one
+  corner-spacing marker on M3 between two routed nets (``_002320_`` and
+  ``net16993``), which no further attempt can change. The finishing session
+  wrote B0's database, with extracted slack at every corner.
+
+The own checks and ``signoff run signoff/taipan_tex_b0.toml`` on that build
+(four threads) gave:
+
+- Sign-off: 24 checks passed, among them ``frozen``, ``equiv``, ``rtl``,
+  ``lvs``, ``ir``, ``power`` (95.01 mW), ``gatesim`` and ``clocks``.
+  ``routing`` passed every item, the one corner-spacing marker included, and
+  failed only on its pending row, as did ``electrical`` (slew within 130 ps):
+  both rows now name nothing that fails. ``slack`` failed on hold at FF,
+  -2.53 ps on 7 endpoints from ``fill_data`` to ``beat_data_q``, in both
+  modes; setup passed at +22.7 ps. ``drc`` and ``mutants`` stopped with a
+  missing file, because the run's folder was moved aside while they ran (an
+  error in running them, not a result).
+- Own checks: clock tree at three corners in both modes, cell mix, hold
+  buffers by region, touched instances (417, 0.573%), SRAM placement and
+  clock tree against A0, the reset and scan netlist simulations: all pass.
+  The B0 margin check on B0 failed on the same 7 hold endpoints (-2.3 ps).
+- Cause of the hold miss: the cells and wires of those paths are A0's, and
+  the ECO had seen them at +4.8 ps. The port budgets take as reference the
+  register nearest the clock's mean arrival, chosen when the SDC is read; the
+  ECO read its SDC before the parasitics, and so chose another register than
+  sign-off. An STA session on this layout at FF gave +4.76 ps with the SDC
+  read before the SPEF and -2.53 ps with it read after. Commit 889584f reads
+  the constraints after the parasitics in the ECO and the finishing session.
+- This build ran beside A0's detailed route of a second clean clone outside
+  the memory lock (the rule check of the third attempt by hand, then the
+  sign-off), and the out-of-memory killer ended that route twice (23:15 and
+  23:48). That clone was given up for lack of time.
