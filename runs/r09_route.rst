@@ -199,7 +199,9 @@ the route under the memory lock), with the rule check's judgement of commit
 - Route, attempt 3: 766 nets, no violation; the splice's rule check left one
   corner-spacing marker on M3 between two routed nets (``_002320_`` and
   ``net16993``), which no further attempt can change. The finishing session
-  wrote B0's database, with extracted slack at every corner.
+  wrote B0's database, with extracted slack at every corner. The third
+  attempt's rule check and the finishing session were run by hand with make's
+  settings, after the rule check's wait for the memory lock was ended.
 
 The own checks and ``signoff run signoff/taipan_tex_b0.toml`` on that build
 (four threads) gave:
