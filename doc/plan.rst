@@ -1374,7 +1374,7 @@ Hold buffers by region
 ``flow/checks/hold_buffers.py`` puts each hold buffer in its quarter of the L
 and in the class of the timing endpoints that its output reaches.
 
-.. list-table:: Hold buffers (A0: run 7's final layout; B0: the B0 ECO on it)
+.. list-table:: Hold buffers (A0: run 9's final layout; B0: the B0 ECO on it, commit 889584f)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -1384,63 +1384,66 @@ and in the class of the timing endpoints that its output reaches.
      - East leg
      - All
    * - scan input, A0
-     - 1,140
-     - 2,054
-     - 113
-     - 3,307
+     - 1,279
+     - 1,925
+     - 116
+     - 3,320
    * - SRAM input, A0
-     - 504
-     - 117
-     - 299
-     - 920
+     - 268
+     - 153
+     - 341
+     - 762
    * - register data, A0
-     - 50
-     - 365
-     - 232
-     - 647
+     - 415
+     - 529
+     - 247
+     - 1,191
    * - all, A0
-     - 1,694
-     - 2,536
-     - 644
-     - 4,874
+     - 1,962
+     - 2,607
+     - 704
+     - 5,273
    * - scan input, B0
-     - 1,197
-     - 2,178
-     - 131
-     - 3,506
+     - 1,323
+     - 2,022
+     - 123
+     - 3,468
    * - SRAM input, B0
-     - 514
-     - 117
-     - 303
-     - 934
+     - 287
+     - 153
+     - 349
+     - 789
    * - register data, B0
-     - 57
-     - 406
-     - 248
-     - 711
+     - 445
+     - 569
+     - 247
+     - 1,261
    * - all, B0
-     - 1,768
-     - 2,701
-     - 682
-     - 5,151
+     - 2,055
+     - 2,744
+     - 719
+     - 5,518
 
 No hold buffer serves a clock-gate enable or an output port, and none lies in
 the notch. The west leg holds banks 4 to 7 and the filter, the corner
 quadrant the translation buffer, replay queue, walker and registers, and the
 east leg banks 0 to 3 and the address unit.
 
-- Scan shift paths take two thirds of A0's hold buffers. A shift path runs
+- Scan shift paths take 63% of A0's hold buffers. A shift path runs
   from one flop's output to the next flop's scan input, with only the chain's
   wire between them, so it has one clock-to-output delay against the skew
   between neighbours and the flop's hold time. Chains stitched by location keep
   that wire short. The corner quadrant holds the most flops (translation
   buffer, replay queue, walker and registers), so it holds the most of these.
-- The SRAM inputs come next. The macros need 50 ps of hold and are clocked
+- Register data pins come next (23%), mostly in the corner quadrant and the
+  west leg; they include input paths such as ``fill_data`` to the pool's beat
+  registers.
+- The SRAM inputs take 14%. The macros need 50 ps of hold and are clocked
   only about 24 ps early at FF, so their address, data and control inputs
   carry the rest in buffers, in the bank channels of both legs.
-- Register-to-register data paths take the rest, mostly in the corner
-  quadrant and in the address unit's pipeline in the east leg.
-- B0 adds 277 hold buffers: 199 on scan inputs, 64 on register data and 14 at
-  SRAM inputs, 165 of them in the corner quadrant. The 10 ps moved every hold
-  path by the same 5 ps, so the paths that were closest in A0 took the new
-  buffers, in the same places and classes as A0's.
+- B0 adds 245 hold buffers (``flow/checks/hold_buffers.py`` on each final
+  layout): 148 on scan inputs, 70 on register data and 27 at SRAM inputs,
+  137 of them in the corner quadrant and 93 in the west leg. The 10 ps moved
+  every hold path by the same 5 ps, so the paths that were closest in A0 took
+  the new buffers, in the same places and classes as A0's; the ``fill_data``
+  paths to the beat registers are among them.
