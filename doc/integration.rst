@@ -458,6 +458,27 @@ What was not done:
   access through the obstructions are unproven.
 - No parent has timed the block through the models against flat timing, so
   the models' error against the netlist is unmeasured.
-- The B0 views come from B0's database (``build/b0``) and SDCs
-  (``sdc/func_b0.sdc``, ``sdc/shift_b0.sdc``) by ``make views-b0``; see the
-  run record of run 9 for whether they were built.
+- The timing models were written once a corner and compared with each
+  other, not with a parent's flat timing.
+
+Revision B0
+~~~~~~~~~~~
+
+The B0 views come from B0's database (``build/b0``) and SDCs
+(``sdc/func_b0.sdc``, ``sdc/shift_b0.sdc``, with 10 ps of hold uncertainty
+and the 130 ps slew limit) by ``make views-b0``, into ``build/views/b0``, and
+are read back by the same checks. ``make views-b0`` on run 9's B0 database
+(commit 2b07dbf) passed every read-back:
+
+- GDS (130.3 MB) and LEF (82.7 kB, the same pins and straps as A0's: 525
+  signal pins, 24 ``VDD`` and 25 ``VSS`` straps on M9);
+- the six SDCs read back with the sign-off slacks (at SS functional: setup
+  +22.74 ps, hold +13.42 ps, worst input path +51.37 ps, worst output path
+  +68.59 ps);
+- the three timing models, each linked in a test top, and every one of 290
+  clock-to-output arcs slower at SS than at TT than at FF (largest 1,034.9,
+  738.2 and 570.4 ps).
+
+B0 changes no port, pin or strap: its LEF has A0's pins and straps and the
+same size, in another order, and its netlist and SPEF differ by the B0 cells
+and nets.
