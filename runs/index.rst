@@ -137,3 +137,23 @@ mode; hold is at FF. Area is cells and macros.
      - 159 markers (rule check)
      - not run
      - ``r09_route.rst``
+   * - 9, B0 (2)
+     - fdd68f7, then 20f9dcf for the third attempt's rule check
+     - B0 with the held copies as COREWIRE: routed and spliced, one marker left between routed nets; sign-off failed on hold at FF (the ECO's constraint order)
+     - +22.7
+     - 0
+     - -2.5
+     - 0
+     - routing passes
+     - 24,110
+     - ``r09_route.rst``
+   * - 9, B0 (3)
+     - 889584f (build), 2b07dbf (sign-off)
+     - B0 signed off: ``SIGNOFF PASS``, 29 checks; every own script passes
+     - +22.7
+     - 0
+     - +0.8
+     - 0
+     - 0 (routing and DRC pass)
+     - 24,110
+     - ``r09_route.rst``

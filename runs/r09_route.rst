@@ -230,3 +230,80 @@ The own checks and ``signoff run signoff/taipan_tex_b0.toml`` on that build
   the memory lock (the rule check of the third attempt by hand, then the
   sign-off), and the out-of-memory killer ended that route twice (23:15 and
   23:48). That clone was given up for lack of time.
+
+B0, signed off
+--------------
+
+``make signoff-b0 THREADS=10`` at commit 889584f on run 9's A0 database (the
+ECO and finishing session reading the constraints after the parasitics; the
+route and rule check under the memory lock):
+
+- ECO (119 s): 174 slew buffers in 99 nets, 5 resized, 86 hold buffers for
+  251 endpoints (244 before the constraint-order fix), no delay cell left to
+  add, no setup violation; 424 instances changed, 768 nets without wires.
+- Route (2,015 s for three attempts): attempt 1 left 5 shorts on M2 between
+  kept nets and new pins; attempt 2 (777 nets) reached no violation and its
+  splice had 3 markers between a routed net and another net, whose 3 kept
+  nets went to attempt 3; attempt 3 (780 nets, 73,437 held, 1,644 of them
+  clock nets) reached no violation, and its splice left one marker between
+  two routed nets, listed and left to sign-off. The rule check also counted
+  46 markers that name one routed net alone and 609 that name only kept
+  nets.
+- Extracted at B0's constraints (``eco_after.txt``): setup at SS +13.4 ps
+  on ``clk`` (the sign-off, one corner at a time, gives +22.7 ps), hold at FF
+  +0.8 ps.
+- Own checks (``make b0-checks``): clock tree at three corners in both modes
+  (worst tree-pin slew 83.6 ps; ``clk`` insertion 497.1 ps, spread 65.4 ps at
+  SS), cell mix (hold buffers 5,518, 5.42% of cell area against 8%; SLVT 0),
+  hold buffers by region, B0 margin on B0 (worst hold +0.8 ps with 10 ps, no
+  endpoint short, no net over 130 ps), touched instances (424 of 72,831,
+  0.582% against 2%: 419 added, 5 resized, none moved), SRAM placement and
+  clock wires against A0, the reset and scan netlist simulations: all pass.
+- The sign-off command within that make stopped at once, since its folder
+  held the files of the development run above. After the B0 rows were taken
+  out of ``signoff/pending`` (commit 2b07dbf), ``signoff run
+  signoff/taipan_tex_b0.toml -j 10 -D a0=build/flow -D b0=build/b0 --record``
+  gave ``SIGNOFF PASS`` for ``taipan_tex-b0``, 29 checks passed (not
+  applicable: antenna, rebuilt, levels, faults, record), in 15.5 minutes.
+  ``routing`` and ``drc`` passed, the marker left by the rule check included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B0 (run 9)
+     - A0 (run 9)
+   * - setup WNS at SS
+     - +22.7 ps
+     - +30.9 ps
+   * - hold WNS at FF, with 10 ps (B0) or 5 ps (A0) of uncertainty
+     - +0.8 ps
+     - +1.8 ps
+   * - signal slew, worst at SS, against 130 ps (B0) or 180 ps (A0)
+     - 121.8 ps
+     - 153.5 ps
+   * - port registers' clock arrival at SS
+     - 38.8 ps from the mean
+     - 41.2 ps
+   * - register clock-pin slew at TT
+     - 45.2 ps
+     - 45.2 ps
+   * - IR drop
+     - 1.51% VDD, 1.58% VSS
+     - 1.51%, 1.58%
+   * - power, workload at TT
+     - 95.01 mW
+     - 94.98 mW
+   * - cell area
+     - 10,396.3 µm²
+     - 10,350.7 µm²
+   * - hold buffers
+     - 5,518, 5.42%
+     - 5,273, 5.20%
+
+The summary with drop maps is ``runs/b0/signoff_summary.rst``, the five worst
+paths of each mode ``runs/b0/worst_paths_*.txt``, and the hold buffers by
+region ``runs/b0/hold_buffers.txt``. ``make views-b0`` built and read back
+every B0 view (``doc/integration.rst``, Revision B0).
+
+.. image:: r09_b0_final.png
