@@ -36,7 +36,7 @@ foreach corner {slow typical fast} {
 # CONSTRAINTS
 # Read once the parasitics are in. The port budgets take as reference the register nearest the
 # clock's mean arrival, chosen when the SDC is read: read before the parasitics, the SDC chose another
-# register than sign-off does, and the ECO saw 5 ps more hold slack on fill_data paths than sign-off
+# register than sign-off does, and the ECO saw 7 ps more hold slack on fill_data paths than sign-off
 # (run 9's first B0 sign-off: hold -2.5 ps at FF on 7 fill_data endpoints that the ECO had left).
 set ::scan_en_free 1
 set ::clock_tree_built 1
