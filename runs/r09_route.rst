@@ -307,3 +307,14 @@ region ``runs/b0/hold_buffers.txt``. ``make views-b0`` built and read back
 every B0 view (``doc/integration.rst``, Revision B0).
 
 .. image:: r09_b0_final.png
+
+Release bars
+------------
+
+In the same clone at commit 16f355a, with the B0 figures committed,
+``signoff run signoff/taipan_tex.toml -j 7 --release`` and ``signoff run
+signoff/taipan_tex_b0.toml -j 7 -D a0=build/flow -D b0=build/b0 --release``
+ran side by side (about 27 minutes) and gave ``SIGNOFF PASS`` for
+``taipan_tex`` (29 checks, the record among them: 20 of 20 figures equal to
+those recorded) and for ``taipan_tex-b0`` (30 checks, 20 of 20 figures).
+Excerpt: ``runs/r09_release.txt``.
