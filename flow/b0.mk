@@ -12,7 +12,7 @@ B0_HOLD_BUFFER_LIMIT_PCT ?= 8
 B0_LOGS := $(B0_BUILD)/logs
 B0_REPORTS := $(B0_BUILD)/reports
 B0_CHECK_REPORTS := $(B0_BUILD)/checks
-B0_COMMON := $(SCRIPTS)/b0_summary.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/checks.tcl $(SCRIPTS)/report.tcl \
+B0_COMMON := $(SCRIPTS)/b0_summary.tcl $(SCRIPTS)/b0_layout.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/checks.tcl $(SCRIPTS)/report.tcl \
   $(SCRIPTS)/extract.tcl $(SCRIPTS)/extract_spef.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/layer_rc.tcl \
   sdc/func_b0.sdc sdc/func.sdc /opt/signoff/sdc.tcl
 

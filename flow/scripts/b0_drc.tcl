@@ -1,17 +1,13 @@
 set build $::env(B0_BUILD)
 set reports $build/reports
-set platform $::env(PLATFORM_DIR)
+source [file dirname [info script]]/b0_layout.tcl
 
 # ROUTING RULES ON THE SPLICED LAYOUT
 # Run 8's first spliced layout had 131 corner-spacing and end-of-line markers, each between a routed
 # net and a kept one, that the route itself had not reported: against the held copies the router does
 # not enforce those rules. The router's own rule check runs here on the spliced layout, with every net
 # plain. The kept nets in its markers are noted, and the next attempt routes them as well.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_128x64} {
-  read_lef $platform/lef/$macro.lef
-}
+read_platform_lefs
 read_def $build/route_spliced.def
 set block [ord::get_db_block]
 if {[$block getGCellGrid] eq "NULL"} {
@@ -45,16 +41,8 @@ set ours 0
 set theirs 0
 set single 0
 set named {}
-set handle [open $report]
-foreach line [split [read $handle] \n] {
-  if {![regexp {^\s*srcs:\s*(.*)$} $line match sources]} continue
-  set nets {}
-  set all [lsort -unique [split [string trim $sources]]]
-  foreach source $all {
-    if {[string match net:* $source]} {
-      lappend nets [string range $source 4 end]
-    }
-  }
+foreach all [marker_sources $report] {
+  set nets [source_nets $all]
   set touches 0
   foreach name $nets {
     if {[dict exists $routed $name]} {
@@ -76,7 +64,6 @@ foreach line [split [read $handle] \n] {
     }
   }
 }
-close $handle
 puts "B0: $ours markers between a routed net and another net, $single name one routed net alone, $theirs name only kept wires"
 file delete $reports/b0_drc_left.txt
 if {$ours == 0} {

@@ -1,21 +1,17 @@
 set scripts [file dirname [info script]]
 set build $::env(B0_BUILD)
 set reports $build/reports
-set platform $::env(PLATFORM_DIR)
 source $scripts/corners.tcl
 source $scripts/checks.tcl
 source $scripts/report.tcl
 source $scripts/extract.tcl
 source $scripts/b0_summary.tcl
+source $scripts/b0_layout.tcl
 read_corner_libraries {slow SS typical TT fast FF}
 
 # LAYOUT
 # The spliced DEF: the routed nets' wires from B0's route and every other net's from A0.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_128x64} {
-  read_lef $platform/lef/$macro.lef
-}
+read_platform_lefs
 read_def $build/route_spliced.def
 source $scripts/layer_rc.tcl
 set block [ord::get_db_block]

@@ -2,32 +2,16 @@ set scripts [file dirname [info script]]
 set build $::env(B0_BUILD)
 set reports $build/reports
 set marker_nets $reports/drt_marker_nets.txt
-set platform $::env(PLATFORM_DIR)
-source $scripts/corners.tcl
-source $scripts/checks.tcl
-source $scripts/report.tcl
-source $scripts/extract.tcl
-source $scripts/b0_summary.tcl
-read_corner_libraries {slow SS typical TT fast FF}
+source $scripts/b0_layout.tcl
 
 # LAYOUT FROM DEF
 # The layout comes from the DEF and guides that flow/scripts/b0_route_prep.tcl wrote from the ECO's
 # database. Read from that database, which holds the access points of A0's route, the router's
 # writer crashed on the pins of the held nets (signal 11 in updateDbAccessPoints); a layout read from
-# DEF holds none.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_128x64} {
-  read_lef $platform/lef/$macro.lef
-}
+# DEF holds none. The route needs no Liberty and no constraints.
+read_platform_lefs
 read_def $build/route_in.def
 read_guides $build/route_in.guide
-source $scripts/layer_rc.tcl
-
-# CONSTRAINTS
-set ::scan_en_free 1
-set ::clock_tree_built 1
-read_constraints sdc/func_b0.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
@@ -108,17 +92,13 @@ set violations [detailed_route_num_drvs]
 # next attempt routes them too.
 if {$violations > 0} {
   set named {}
-  set handle [open $reports/b0_drt_violations.rpt]
-  foreach line [split [read $handle] \n] {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line match sources]} continue
-    foreach source [split [string trim $sources]] {
-      set name [regsub {^net:} $source {}]
+  foreach sources [marker_sources $reports/b0_drt_violations.rpt] {
+    foreach name [source_nets $sources] {
       if {[lsearch -exact $held_names $name] >= 0 && [lsearch -exact $named $name] < 0} {
         lappend named $name
       }
     }
   }
-  close $handle
   if {[llength $named]} {
     set handle [open $marker_nets a]
     puts $handle [join $named \n]
