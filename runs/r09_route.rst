@@ -318,3 +318,20 @@ ran side by side (about 27 minutes) and gave ``SIGNOFF PASS`` for
 ``taipan_tex`` (29 checks, the record among them: 20 of 20 figures equal to
 those recorded) and for ``taipan_tex-b0`` (30 checks, 20 of 20 figures).
 Excerpt: ``runs/r09_release.txt``.
+
+B0 rebuilt at commit 3b44c90
+----------------------------
+
+Commit 3b44c90 moves the B0 sessions' platform LEFs and marker-report
+parsing into one shared file (``flow/scripts/b0_layout.tcl``) and drops the
+Liberty and SDC that the route session loaded without using them; commit
+3b9d958 (before it) changed a comment in ``flow/scripts/b0_eco.tcl``. Both
+change B0's inputs, so ``make signoff-b0 THREADS=10`` in the same clone built
+B0 again from A0's database: the same 424 changed cells, the same three
+route attempts (1,926 s) with the same marker counts, and a ``final.def`` and
+``final.v`` equal byte for byte to those of the signed-off build (the GDS
+differs in its header's date only). Every own script passed again.
+
+The sign-off command within that ``make signoff-b0`` (commit 3b44c90, no
+``--record``) gave ``SIGNOFF PASS`` for ``taipan_tex-b0``, 30 checks passed,
+the record among them with 20 of 20 figures equal to those recorded.

@@ -39,6 +39,10 @@ drop maps and worst paths in `runs/a0/` and `runs/b0/`.
 - The hand-off views of both revisions build and read back (`make views`,
   `make views-b0`, `doc/integration.rst`).
 - `signoff/pending` is empty.
+- At the current scripts (commit 3b44c90) `make signoff-b0` in the same
+  clone rebuilt B0 with a DEF and netlist equal byte for byte to the
+  signed-off build's and gave `SIGNOFF PASS`, 30 checks, every recorded
+  figure equal (`runs/r09_route.rst`, last part).
 
 Open: no single `make signoff` from a clean checkout has run both halves
 through (Known weaknesses).
@@ -169,9 +173,7 @@ to a cache folder.
   `flow/scripts/eco.tcl` and `flow/scripts/b0_eco.tcl`, and the map drawing
   in `flow/scripts/layout_image.py` and `flow/scripts/signoff_summary.py`.
   Both A0 files are inputs of the A0 stages, so sharing the code would
-  rebuild A0. In the B0 scripts, the platform LEF preamble is written in
-  `b0_route.tcl`, `b0_finish.tcl` and `b0_drc.tcl`, the parsing of a marker
-  report in `b0_route.tcl` and `b0_drc.tcl`, and the fallback for escaped
-  net names in `b0_route.tcl` and `b0_route_prep.tcl`; `b0_route.tcl` also
-  reads Liberty and an SDC that the route does not use. They were left so
-  that the signed-off B0 build stays the product of its scripts.
+  rebuild A0. The fallback for escaped net names (find the name, then
+  without backslashes) is written in `flow/scripts/b0_route.tcl` and
+  `flow/scripts/b0_route_prep.tcl`; the deeper fix is to write every name
+  list in the DEF session's spelling.
