@@ -19,8 +19,8 @@ and both pass the release bars: `signoff run signoff/taipan_tex.toml
 --release` gave `SIGNOFF PASS`, 29 checks, and `signoff run
 signoff/taipan_tex_b0.toml --release` gave `SIGNOFF PASS`, 30 checks, each
 with its recorded figures compared (`runs/r09_release.txt`, at commit
-16f355a). Every own script passes on both. The figures come from commits e70833b (A0's build, a clean
-clone), 889584f (B0's build on it) and 2b07dbf (B0's sign-off run), recorded
+16f355a). Every own script passes on both. The figures come from commits
+e70833b (A0's build, a clean clone), 889584f (B0's build on it) and 2b07dbf (B0's sign-off run), recorded
 in `runs/signoff.csv`; the records are `runs/r09_route.rst`, with summaries,
 drop maps and worst paths in `runs/a0/` and `runs/b0/`.
 
