@@ -9,10 +9,11 @@ and west edges. These notes give what a parent needs in order to place, clock,
 reset, constrain, power and check the block, and say what each hand-off view
 was built from.
 
-Revision A0 is signed off: run 8's and run 9's whole sign-off runs each give
-SIGNOFF PASS, and the views below are built from run 8's database; run 9's
-views were not built. ``make views-b0`` builds revision B0's views the same
-way from its database and SDCs (section Hand-off views).
+Revisions A0 and B0 are signed off: one ``make signoff`` from a clean
+checkout (run 11) gave SIGNOFF PASS for both, with the same databases as run
+9. ``make views`` builds A0's views and ``make views-b0`` B0's, from each
+revision's database and SDCs (section Hand-off views); both were built from
+run 9's databases and again from run 11's.
 
 Outline and pins
 ----------------
@@ -478,6 +479,18 @@ are read back by the same checks. ``make views-b0`` on run 9's B0 database
 - the three timing models, each linked in a test top, and every one of 290
   clock-to-output arcs slower at SS than at TT than at FF (largest 1,034.9,
   738.2 and 570.4 ps).
+
+Run 11
+~~~~~~
+
+``make views THREADS=7`` and ``make views-b0 THREADS=7`` ran side by side on
+run 11's databases (commit 2ced632, about 4 minutes each) and passed every
+read-back: GDS, LEF, the six SDCs with the sign-off slacks, the three timing
+models, and the corner order of the 290 clock-to-output arcs. Each view is
+equal byte for byte to run 9's except the SPEF files, which differ in their
+``*DATE`` line only, and the GDS files, whose bytes differ (612 bytes in
+A0's, 816 in B0's) but which KLayout's layout comparison (``LayoutDiff``)
+finds equal.
 
 B0 changes no port, pin or strap: its LEF has A0's pins and straps and the
 same size, in another order, and its netlist and SPEF differ by the B0 cells

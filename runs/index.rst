@@ -157,3 +157,13 @@ mode; hold is at FF. Area is cells and macros.
      - 0 (routing and DRC pass)
      - 24,110
      - ``r09_route.rst``
+   * - 11
+     - 2ced632, from a clean clone
+     - A0 and B0 from one ``make signoff``: both ``SIGNOFF PASS`` (28 and 29 checks), every own script passes, figures, DEF and netlists equal to run 9's
+     - +30.9 (B0 +22.7)
+     - 0
+     - +1.8 (B0 +0.8)
+     - 0
+     - 0
+     - 24,064 (B0 24,110)
+     - ``r11_release.rst``

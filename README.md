@@ -14,42 +14,41 @@ L-shaped outline.
 ## Release 1.0
 
 Release 1.0 is revision B0 of `taipan_tex`, with revision A0 as its
-base, from run 9. Both revisions give `SIGNOFF PASS` on the same A0 database,
-and both pass the release bars: `signoff run signoff/taipan_tex.toml
---release` gave `SIGNOFF PASS`, 29 checks, and `signoff run
-signoff/taipan_tex_b0.toml --release` gave `SIGNOFF PASS`, 30 checks, each
-with its recorded figures compared (`runs/r09_release.txt`, at commit
-16f355a). Every own script passes on both. The figures come from commits
-e70833b (A0's build, a clean clone), 889584f (B0's build on it) and 2b07dbf (B0's sign-off run), recorded
-in `runs/signoff.csv`; the records are `runs/r09_route.rst`, with summaries,
-drop maps and worst paths in `runs/a0/` and `runs/b0/`.
+base. One `make signoff` on a clean checkout (run 11, commit 2ced632, an
+empty build folder, ten threads, 3 hours 14 minutes) built A0 from the RTL,
+signed it off, built B0 from A0's final database and signed it off:
+`SIGNOFF PASS` for `taipan_tex` (28 checks) and for `taipan_tex-b0`
+(29 checks), with every own script passing on both. Its recorded figures,
+its final DEF files and netlists, and its reports but for the order of one
+clock-tree listing, equal run 9's, from which the
+figures below come (commits e70833b for A0's build, 889584f for B0's build
+and 2b07dbf for B0's sign-off run, recorded in `runs/signoff.csv`). Both
+revisions pass the release bars on run 11's build: `signoff run
+signoff/taipan_tex.toml --release` gave `SIGNOFF PASS`, 29 checks, and
+`signoff run signoff/taipan_tex_b0.toml --release` gave `SIGNOFF PASS`,
+30 checks, each with its 20 recorded figures equal (`runs/r11_release.txt`;
+also at run 9, `runs/r09_release.txt`). The records are
+`runs/r11_release.rst` and `runs/r09_route.rst`, with summaries, drop maps
+and worst paths in `runs/a0/` and `runs/b0/`.
 
-- **A0** (`signoff/taipan_tex.toml`): `SIGNOFF PASS`, 28 checks passed,
-  built by `make signoff` from a clean clone with an empty build folder
-  (resumed once after an out-of-memory stop). RTL freeze stands at commit
-  ae07104 with one change for the rtl check's report (commit a07045d, plan,
-  RTL freeze).
+- **A0** (`signoff/taipan_tex.toml`): `SIGNOFF PASS`, 28 checks passed.
+  RTL freeze stands at commit ae07104 with one change for the rtl check's
+  report (commit a07045d, plan, RTL freeze).
 - **B0** (`signoff/taipan_tex_b0.toml`), the ECO on A0's routed database that
   raises hold uncertainty to 10 ps and lowers the signal slew limit to
   130 ps: `SIGNOFF PASS`, 29 checks passed, `frozen` among them (clock tree,
   logic, ports, pins and outline against A0), with 424 of A0's instances
-  changed (0.58% against 2%). Built by `make signoff-b0` in the same clone;
-  the sign-off command was run again by hand once the B0 rows had left
-  `signoff/pending`.
+  changed (0.58% against 2%).
 - The hand-off views of both revisions build and read back (`make views`,
   `make views-b0`, `doc/integration.rst`).
 - `signoff/pending` is empty.
-- At the current scripts (commit 3b44c90) `make signoff-b0` in the same
-  clone rebuilt B0 with a DEF and netlist equal byte for byte to the
-  signed-off build's and gave `SIGNOFF PASS`, 30 checks, every recorded
-  figure equal (`runs/r09_route.rst`, last part).
 
-Open: no single `make signoff` from a clean checkout has run both halves
-through (Known weaknesses).
+Open: three control mutants survive within the bars, and the weaknesses
+below are listed; no target is missed.
 
 ## Targets and results
 
-| Target | Specification | A0, run 9 | B0, run 9 | Source |
+| Target | Specification | A0, runs 9 and 11 | B0, runs 9 and 11 | Source |
 | --- | --- | --- | --- | --- |
 | Setup at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | +30.9 ps | +22.7 ps | sign-off |
 | Hold, every mode and corner | A0 5 ps, B0 10 ps uncertainty (30 ps between clocks in B0) | +1.8 ps at FF | +0.8 ps at FF | sign-off |
@@ -110,7 +109,9 @@ The run table is `runs/index.rst`.
 route and routed ECO, B0's route and rule check), for example
 `flock /some/lock`, so that two of them never share the machine. Each
 stage reruns when the content of its inputs changes. `build/` may be a link
-to a cache folder.
+to a cache folder. From an empty build folder, `make signoff THREADS=10`
+took 3 hours 14 minutes on 15 cores with 47 GB of memory, the router
+peaking at 32.1 GB (run 11, `runs/r11_release.rst`).
 
 ## Layout of the repository
 
@@ -129,19 +130,12 @@ to a cache folder.
 
 ## Known weaknesses
 
-- No single `make signoff` from a clean checkout has run both halves
-  through. Run 9's A0 came from a clean clone by `make signoff`, resumed once
-  after an out-of-memory stop; B0 was then built by `make signoff-b0` in the
-  same clone after the B0 fixes (A0's inputs unchanged), and its sign-off
-  command was run again by hand because its folder held a development run's
-  files. A second clean clone (run 10, commit fdd68f7) lost its A0 detailed
-  route twice to the out-of-memory killer, when B0 development work ran
-  beside it outside the memory lock, and was given up for lack of time.
 - The routed ECO of A0 routes every net again in detail, since routing only
   the touched nets among the old wires stopped on pins without access points
-  (run 7's record). For run 9's nine changed cells that cost 46 minutes at
-  ten threads and about 31 GB, so two detailed routes must not run side by
-  side, nor a sign-off run beside one.
+  (run 7's record). For the nine changed cells of runs 9 and 11 that cost
+  46 to 48 minutes at ten threads and a router peak of 32.1 GB (run 11), so
+  two detailed routes must not run side by side, nor a sign-off run beside
+  one.
 - A0's routed ECO (`flow/scripts/eco.tcl`) reads its SDC before the
   parasitics, so its port budgets take another reference register than
   sign-off does; B0's ECO showed that this can hide 7 ps of hold on input
