@@ -480,6 +480,10 @@ are read back by the same checks. ``make views-b0`` on run 9's B0 database
   clock-to-output arcs slower at SS than at TT than at FF (largest 1,034.9,
   738.2 and 570.4 ps).
 
+B0 changes no port, pin or strap: its LEF has A0's pins and straps and the
+same size, in another order, and its netlist and SPEF differ by the B0 cells
+and nets.
+
 Run 11
 ~~~~~~
 
@@ -491,7 +495,3 @@ equal byte for byte to run 9's except the SPEF files, which differ in their
 ``*DATE`` line only, and the GDS files, whose bytes differ (612 bytes in
 A0's, 816 in B0's) but which KLayout's layout comparison (``LayoutDiff``)
 finds equal.
-
-B0 changes no port, pin or strap: its LEF has A0's pins and straps and the
-same size, in another order, and its netlist and SPEF differ by the B0 cells
-and nets.
