@@ -160,6 +160,12 @@ peaking at 32.1 GB (run 11, `runs/r11_release.rst`).
   1) and 106 (an address-unit clock gate's enable stuck at 1). By reasoning,
   not by a test: a gate held open changes power, not function, so no
   functional test can kill them; a check on clock activity could.
+- The clock tree stage writes its branch lists
+  (`reports/cts_clock_branches.txt` and `cts_clock_branches_before.txt`) in
+  an order that changes from run to run; run 11's held the same 966 lines
+  as run 9's in another order. Every other report repeated byte for byte.
+  Sorting them would change an A0 stage's script, so it waits for the next
+  A0 rebuild.
 - The hand-off GDS carries the die-area marker (235/0) and the notch's
   placement blockage on 31/0, which is not an ASAP7 layer; the SRAM cells in
   it are empty, as the kit gives them.
