@@ -77,15 +77,18 @@ Results
   +22.7 ps at SS, hold +1.8 ps and +0.8 ps at FF, power 94.98 mW and
   95.01 mW, cell area 10,350.7 and 10,396.3 µm², for A0 and B0).
 - Both revisions' ``final.def`` and ``final.v`` are equal byte for byte to
-  run 9's (for B0, to the build that was signed off at commit 2b07dbf); the
-  GDS files differ in the header's date. Every report and own-check file
-  under ``build/flow`` and ``build/b0`` is equal byte for byte to run 9's,
-  except the clock tree's branch lists (``cts_clock_branches.txt`` and
-  ``cts_clock_branches_before.txt``), which hold the same 966 lines in
-  another order. The figures and pictures of run 9's record
-  (``r09_route.rst``), ``runs/a0/`` and ``runs/b0/`` therefore stand for
-  run 11 too; the final layout picture of B0 is equal byte for byte to
-  ``runs/layout.png`` (``r09_b0_final.png``).
+  run 9's (for B0, to the build that was signed off at commit 2b07dbf). The
+  GDS files differ in 816 (A0) and 612 (B0) bytes, and KLayout's layout
+  comparison (``LayoutDiff``) finds each equal to run 9's. Every file in
+  the ``reports`` and ``checks`` folders of ``build/flow`` and ``build/b0``
+  is equal byte for byte to run 9's, except the clock tree's branch lists
+  (``cts_clock_branches.txt`` and ``cts_clock_branches_before.txt``), which
+  hold the same 966 lines in another order. The sign-off command's own
+  report folders were not compared with run 9's. Since the layouts and
+  recorded figures are equal, the summaries, drop maps and worst paths of
+  run 9's record (``r09_route.rst``), ``runs/a0/`` and ``runs/b0/`` were not
+  made again for run 11. The final layout picture of B0 is equal byte for
+  byte to ``runs/layout.png`` (``r09_b0_final.png``).
 
 Release bars
 ------------
@@ -105,12 +108,7 @@ Views
 -----
 
 ``make views THREADS=7`` and ``make views-b0 THREADS=7`` then ran side by
-side in the clone (about 4 minutes each) and passed every read-back (GDS,
-LEF, six SDCs, three timing models, and the corner order of 290
-clock-to-output arcs). Every view equals run 9's byte for byte except the
-SPEF files, which differ in their ``*DATE`` line only, and the GDS files,
-whose bytes differ in 612 (A0) and 816 (B0) places but which KLayout's
-layout comparison (``LayoutDiff``) finds equal (``doc/integration.rst``,
-Hand-off views).
+side in the clone and passed every read-back; the views equal run 9's but
+for dates (``doc/integration.rst``, Hand-off views, Run 11).
 
 .. image:: layout.png

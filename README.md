@@ -19,10 +19,10 @@ empty build folder, ten threads, 3 hours 14 minutes) built A0 from the RTL,
 signed it off, built B0 from A0's final database and signed it off:
 `SIGNOFF PASS` for `taipan_tex` (28 checks) and for `taipan_tex-b0`
 (29 checks), with every own script passing on both. Its recorded figures,
-its final DEF files and netlists, and its reports but for the order of one
-clock-tree listing, equal run 9's, from which the figures below come
-(commits e70833b for A0's build, 889584f for B0's build and 2b07dbf for
-B0's sign-off run, recorded in `runs/signoff.csv`). Both
+its final DEF files and netlists, and its flow reports and own-check files
+but for the order of one clock-tree listing, equal run 9's, from which the
+figures below come (commits e70833b for A0's build, 889584f for B0's build
+and 2b07dbf for B0's sign-off run, recorded in `runs/signoff.csv`). Both
 revisions pass the release bars on run 11's build: `signoff run
 signoff/taipan_tex.toml --release` gave `SIGNOFF PASS`, 29 checks, and
 `signoff run signoff/taipan_tex_b0.toml --release` gave `SIGNOFF PASS`,
