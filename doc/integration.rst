@@ -84,10 +84,36 @@ How the L appears in each view:
   because the ASAP7 technology LEF has that layer commented out. A chip
   technology LEF that defines ``OVERLAP`` can take the same two rectangles on
   it.
-- GDS. The top cell's die-area marker (235/0) covers the whole square, and the
-  placement blockage of the notch is streamed on 31/0, which is not a layer of
-  the kit. No mask shape lies in the notch. A merge or a DRC run of the parent
-  should ignore both markers.
+- GDS. The top cell holds the L as one polygon on the kit's ``BOUNDARY``
+  layer (100/0), where the kit's own cells draw their outlines, and the
+  bounding square on its ``DIEAREA`` layer (235/0). No mask shape lies in the
+  notch, and every layer of the stream is one of the kit's (table below).
+  Release 1.0 also streamed the notch's placement blockage, on 31/0, which is
+  not a kit layer; from release 1.0.1 the blockage stays out of the GDS.
+
+.. list-table:: Layers of the hand-off GDS
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layers
+     - Contents
+   * - 1/0, 2/0, 7/0, 10/0 to 13/0, 16/0 to 18/0, 88/0, 98/0, 1/251, 3/251
+     - front-end layers, only inside the kit's standard cells
+   * - 19/0, 20/0, 30/0 to 90/0 (M1 to M9)
+     - cell metal, signal routing, the power grid (M1 rails to M9 straps)
+   * - 21/0, 25/0, 35/0 to 85/0 (V1 to V8)
+     - vias, inside the via cells of the stream
+   * - 40/251, 50/251, 90/251 and 40/2, 50/2, 90/2
+     - pin shapes and labels of the ports (M4, M5) and supplies (M9)
+   * - 19/251, 20/251
+     - pin shapes inside the standard cells and via cells
+   * - 100/0 (``BOUNDARY``)
+     - the block's L in the top cell, and each standard cell's outline
+   * - 235/0 (``DIEAREA``)
+     - the 245 by 245 µm bounding square, in the top cell only
+
+The SRAM macros are empty cells, as the kit gives them, for the chip's
+merge to fill.
 
 Clocks
 ------
@@ -392,7 +418,9 @@ each check was seen to fail is in the run record *Own checks seen to fail*.
      - Result (run 9's A0 database)
    * - GDS
      - ``flow/checks/views_gds.py`` in KLayout: one top cell, inside the
-       square, 12 SRAM instances, no mask shape in the notch
+       square, 12 SRAM instances, no mask shape in the notch, the L alone on
+       100/0 and the square alone on 235/0 in the top cell, and no layer
+       outside the kit's layer properties and stream layer map
      - pass
    * - LEF
      - ``flow/checks/views_lef.tcl`` in OpenROAD (``read_lef``): the L's area

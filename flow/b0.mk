@@ -73,7 +73,7 @@ $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.stamp
 $(B0_BUILD)/final.def $(B0_BUILD)/final.v: $(B0_BUILD)/final.odb ;
 
 # STREAM AND PICTURE
-$(B0_BUILD)/final.gds: $(B0_BUILD)/final.def $(SCRIPTS)/gds.tcl
+$(B0_BUILD)/final.gds: $(B0_BUILD)/final.def $(SCRIPTS)/gds.tcl $(SCRIPTS)/gds_outline.py
 	FLOW_BUILD=$(B0_BUILD) tclsh $(SCRIPTS)/gds.tcl > $(B0_LOGS)/gds.log 2>&1
 
 $(B0_BUILD)/final.png: $(B0_BUILD)/final.def $(SCRIPTS)/layout_image.py

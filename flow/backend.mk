@@ -60,7 +60,7 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.stamp
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
 
 # STREAM AND PICTURE
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(SCRIPTS)/gds.tcl
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(SCRIPTS)/gds.tcl $(SCRIPTS)/gds_outline.py
 	$(call timed,tclsh $(SCRIPTS)/gds.tcl > $(LOGS)/gds.log 2>&1)
 
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.def $(SCRIPTS)/layout_image.py

@@ -9,6 +9,7 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_WORK := $(VIEWS_OUT)/work
 VIEWS_LAYERS := $(PLATFORM_DIR)/KLayout/asap7.lyp
+VIEWS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # Every session runs on one thread, and make runs up to VIEWS_JOBS of them, each under 2 GB.
 VIEWS_OPENROAD = THREADS=1 $(OPENROAD) -no_init -no_splash -exit -threads 1
@@ -45,7 +46,7 @@ $(VIEWS_WORK)/source.stamp: FORCE
 	$(call views_stamp,$(VIEWS_SOURCE)/final.odb $(VIEWS_SOURCE)/final.gds $(VIEWS_SOURCE)/final.v flow/views.mk,$(TOP) $(DIE_SIDE))
 
 $(VIEWS_WORK)/gds.stamp: $(VIEWS_WORK)/source.stamp FORCE
-	$(call views_stamp,$< flow/checks/views_gds.py $(VIEWS_LAYERS),)
+	$(call views_stamp,$< flow/checks/views_gds.py $(VIEWS_LAYERS) $(VIEWS_TECH),)
 
 $(VIEWS_WORK)/lef.stamp: $(VIEWS_WORK)/source.stamp FORCE
 	$(call views_stamp,$< $(SCRIPTS)/views_lef.tcl flow/checks/views_lef.tcl,)
@@ -65,7 +66,7 @@ $(VIEWS_WORK)/lib.stamp: $(VIEWS_WORK)/sdc.stamp $(VIEWS_WORK)/lef.stamp FORCE
 $(VIEWS_OUT)/$(TOP).gds: $(VIEWS_WORK)/gds.stamp
 	cp $(VIEWS_SOURCE)/final.gds $@
 	$(call views_timed,klayout -zz -r flow/checks/views_gds.py -rd gds=$@ -rd top=$(TOP) -rd side=$(DIE_SIDE) \
-	  -rd layers=$(VIEWS_LAYERS) -rd report=$(VIEWS_WORK)/gds.txt > $(VIEWS_WORK)/gds.log 2>&1 || { tail -3 $(VIEWS_WORK)/gds.log; exit 1; })
+	  -rd layers=$(VIEWS_LAYERS) -rd tech=$(VIEWS_TECH) -rd report=$(VIEWS_WORK)/gds.txt > $(VIEWS_WORK)/gds.log 2>&1 || { tail -3 $(VIEWS_WORK)/gds.log; exit 1; })
 	@tail -1 $(VIEWS_WORK)/gds.log
 
 # LEF ABSTRACT

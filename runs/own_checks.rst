@@ -91,6 +91,19 @@ folder under ``build/views`` and failed.
        cut to 50 MB
      - KLayout stops with "Unexpected end-of-file", and make fails and deletes
        the copy
+   * - ``flow/checks/views_gds.py``
+     - run 11's A0 ``final.gds`` (release 1.0), read by the script outside
+       ``make``, which carries the notch's placement blockage on 31/0 and no
+       outline on 100/0
+     - "100/0 does not hold exactly the L of the outline" and "layers that
+       are not the kit's: 31/0 (1 shapes in the top cell)", exit 1 (on the
+       GDS streamed by release 1.0.1's ``flow/scripts/gds.tcl`` from the same
+       DEF: PASS, 41 layers, none outside the kit's)
+   * - ``flow/scripts/gds_outline.py``
+     - run 11's A0 DEF without its placement blockage; a GDS that already
+       holds the L on 100/0
+     - "0 rectangles blocked for placement and on M1 to M9, expected one",
+       exit 1; "taipan_tex already has shapes on 100/0", exit 1
    * - ``flow/checks/views_lef.tcl``
      - the LEF view cut after 40 kB; OpenROAD's own abstract, whose
        obstructions cover the notch

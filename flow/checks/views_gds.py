@@ -3,17 +3,25 @@ import sys
 
 import pya
 
-# Run by klayout -zz -r with -rd gds=FILE -rd top=NAME -rd side=MICRONS -rd layers=LYP -rd report=FILE.
+# Run by klayout -zz -r with -rd gds=FILE -rd top=NAME -rd side=MICRONS -rd layers=LYP -rd tech=LYT -rd report=FILE.
 gds_file = gds
 top_name = top
 side_um = float(side)
 
-# Mask layers are those that the kit's layer properties name, less the die-area marker (235).
+# The kit's layers are those of its layer properties and of its stream layer map. Of them, BOUNDARY
+# (100/0) and DIEAREA (235/0) carry the outline and are no mask layers.
+BOUNDARY = (100, 0)
+DIEAREA = (235, 0)
 kit_layers = set()
 with open(layers) as properties:
-    for source in re.findall(r"<source>(\d+)/(\d+)@", properties.read()):
-        if source[0] != "235":
-            kit_layers.add((int(source[0]), int(source[1])))
+    kit_layers |= {(int(number), int(datatype)) for number, datatype in re.findall(r"<source>(\d+)/(\d+)@", properties.read())}
+with open(tech) as technology:
+    stream_map = re.search(r"<layer-map>layer_map\((.+?)\)</layer-map>", technology.read())
+if stream_map is None:
+    print(f"FAIL GDS {tech}: no layer map")
+    sys.exit(1)
+kit_layers |= {(int(number), int(datatype)) for number, datatype in re.findall(r":\s*(\d+)/(\d+)'", stream_map.group(1))}
+mask_layers = kit_layers - {BOUNDARY, DIEAREA}
 
 layout = pya.Layout()
 layout.read(gds_file)
@@ -44,34 +52,45 @@ lines.append("macro instances " + ", ".join(f"{name} {count}" for name, count in
 if sum(macros.values()) != 12:
     failures.append(f"{sum(macros.values())} SRAM instances, expected 12")
 
+# OUTLINE
+# DIEAREA holds the die's square and BOUNDARY the L, the square less its northeast quarter.
+half = side_um / 2
+die = pya.DBox(0, 0, side_um, side_um)
+notch = pya.DBox(half, half, side_um, side_um)
+expected_l = pya.Region(die.to_itype(layout.dbu)) - pya.Region(notch.to_itype(layout.dbu))
+for marker, expected, name in ((DIEAREA, pya.Region(die.to_itype(layout.dbu)), "die square"), (BOUNDARY, expected_l, "L")):
+    shapes = top_cell.shapes(layout.layer(*marker))
+    drawn = pya.Region(shapes)
+    lines.append(f"{marker[0]}/{marker[1]} in the top cell: {shapes.size()} shapes, {', '.join(str(polygon.to_dtype(layout.dbu)) for polygon in drawn.each())}")
+    if shapes.size() != 1 or not (drawn ^ expected).is_empty():
+        failures.append(f"{marker[0]}/{marker[1]} does not hold exactly the {name} of the outline")
+
 # NOTCH
 # No mask shape of the block may lie in the northeast quarter, which belongs to the ray-march unit.
-# Shapes on other layers (the DEF's die area and placement blockages) are listed, not counted.
-half = side_um / 2
-notch = pya.DBox(half + 0.001, half + 0.001, side_um, side_um)
 in_notch = 0
+notch_region = pya.Region(notch.to_itype(layout.dbu))
 for layer_index in layout.layer_indexes():
     info = layout.get_info(layer_index)
-    shapes = top_cell.begin_shapes_rec_overlapping(layer_index, notch)
-    while not shapes.at_end():
-        where = shapes.shape().dbbox().transformed(shapes.dtrans())
-        if (info.layer, info.datatype) in kit_layers:
-            in_notch += 1
-            if in_notch <= 5:
-                lines.append(f"mask shape in the notch on {info}: {where}")
-        else:
-            lines.append(f"marker in the notch on {info}, not a mask layer of the kit: {where}")
-        shapes.next()
+    if (info.layer, info.datatype) not in mask_layers:
+        continue
+    inside = pya.Region(top_cell.begin_shapes_rec_overlapping(layer_index, notch)) & notch_region
+    for polygon in inside.each():
+        in_notch += 1
+        if in_notch <= 5:
+            lines.append(f"mask shape in the notch on {info}: {polygon.to_dtype(layout.dbu)}")
 lines.append(f"mask shapes in the notch {in_notch}")
 if in_notch:
     failures.append(f"{in_notch} shapes in the notch")
 
+# LAYERS
 others = []
 for layer_index in layout.layer_indexes():
     info = layout.get_info(layer_index)
     if (info.layer, info.datatype) not in kit_layers:
         others.append(f"{info} ({top_cell.shapes(layer_index).size()} shapes in the top cell)")
-lines.append(f"cells {layout.cells()}, layers {len(layout.layer_indexes())}, not of the kit: {', '.join(others)}")
+lines.append(f"cells {layout.cells()}, layers {len(layout.layer_indexes())}, not of the kit: {', '.join(others) or 'none'}")
+if others:
+    failures.append(f"layers that are not the kit's: {', '.join(others)}")
 with open(report, "w") as output:
     output.write("\n".join(lines + [f"FAIL {failure}" for failure in failures]) + "\n")
 print("\n".join(lines))

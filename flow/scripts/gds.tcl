@@ -17,6 +17,18 @@ exec $python $flow_home/util/generate_klayout_tech.py \
   --reference-dir $build \
   >@ stdout 2>@ stderr
 
+# The stock technology streams the DEF's placement blockages to a layer that is not the kit's. The
+# notch is drawn instead as the L on the kit's BOUNDARY layer.
+set technology [open $build/final.lyt]
+set text [read $technology]
+close $technology
+if {[regsub {<produce-placement-blockages>true<} $text {<produce-placement-blockages>false<} text] != 1} {
+  error "final.lyt: no placement-blockage setting to turn off"
+}
+set technology [open $build/final.lyt w]
+puts -nonewline $technology $text
+close $technology
+
 # STREAM
 # The SRAM macros have no layout in the kit and stay empty cells, black boxes to the decks.
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
@@ -29,4 +41,12 @@ exec klayout -zz \
   -rd out_file=$build/final.gds \
   -rd tech_file=$build/final.lyt \
   -r $flow_home/util/def2stream.py \
+  >@ stdout 2>@ stderr
+
+# OUTLINE
+exec klayout -zz \
+  -rd gds=$build/final.gds \
+  -rd def_file=$build/final.def \
+  -rd top=$::env(TOP) \
+  -r [file dirname [info script]]/gds_outline.py \
   >@ stdout 2>@ stderr

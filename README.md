@@ -166,9 +166,7 @@ peaking at 32.1 GB (run 11, `runs/r11_release.rst`).
   as run 9's in another order. Every other report repeated byte for byte.
   Sorting them would change an A0 stage's script, so it waits for the next
   A0 rebuild.
-- The hand-off GDS carries the die-area marker (235/0) and the notch's
-  placement blockage on 31/0, which is not an ASAP7 layer; the SRAM cells in
-  it are empty, as the kit gives them.
+- The SRAM cells in the hand-off GDS are empty, as the kit gives them.
 - Some code is written twice: the delay-cell patch of the routed ECO in
   `flow/scripts/eco.tcl` and `flow/scripts/b0_eco.tcl`, and the map drawing
   in `flow/scripts/layout_image.py` and `flow/scripts/signoff_summary.py`.
