@@ -109,6 +109,16 @@ clean-flow:
 model:
 	$(MAKE) -C model/murphi run
 
+# CLOCK GATING AND COUNTER CARRIES
+# An RTL simulation that watches every clock gate and presets the event counters below their carries.
+# activity-faults plants three faults in copies of the RTL and passes only if the check fails on each.
+.PHONY: activity-sim activity-faults
+activity-sim:
+	$(PYTHON) flow/checks/activity_sim.py --work build/activity
+
+activity-faults:
+	$(PYTHON) flow/checks/activity_sim.py --faults --work build/activity
+
 # DOCUMENTS
 DOCS_PYTHON ?= python3
 DOCS := $(patsubst doc/%.rst,build/docs/%.html,$(wildcard doc/*.rst))

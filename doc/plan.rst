@@ -435,19 +435,155 @@ Clock gating
 ------------
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``tex_clock_gate``. They
-gate data registers only:
-
-- each pipeline stage's data, enabled by the incoming valid bit,
-- each translation entry's tag, on its update,
-- each descriptor, on its write,
-- each result-buffer entry and each replay push-buffer entry, on its write.
+gate data registers only, such as each pipeline stage's data, each
+translation entry's tag, each descriptor and each result-buffer and replay
+entry. Every gate opens in exactly the cycles in which its registers must
+load, as the table below gives.
 
 Valid bits, state machines, credit and event counters, and every other flop
-whose reset matters run on the free-running clock. A gated register holds data
-only, or takes its reset through the gate. The wrapper opens the gate while its
-domain is in reset, because a synchronous reset cannot reach a flop behind a
-closed gate (the descriptors clear to 0 this way). The gate's test enable is
-``scan_en``, so every gate is open in shift mode.
+whose reset matters run on the free-running clock. Two data registers also
+load on every cycle there, the address unit's per-volume sizes
+(``scale_q``, 528 flops) and the pool's fill staging register
+(``beat_data_q``, 128 flops). A gated register holds data only, or takes its
+reset through the gate. The wrapper opens the gate while its reset input is
+asserted, because a synchronous reset cannot reach a flop behind a closed gate
+(the descriptors clear to 0 this way). The gate's test enable is ``scan_en``,
+so every gate is open in shift mode.
+
+Gate enables
+~~~~~~~~~~~~
+
+With ``TB_ENTRIES`` = 24 the slice has 102 gates, 78 plus one for each
+translation entry. A gate opens in a cycle when the condition in the table
+below holds on the state during that cycle, and its registers then load at the
+rising edge that ends the cycle. In every other cycle the gate stays closed,
+so a bubble, an idle cycle or a hole that carries no data loads nothing. The
+gate is also open in every cycle in which the reset in the last column is
+asserted. There "core" is the leaf of the core reset tree that feeds the
+gate's unit, and "both" is ``port_both_reset_q``, both reset ports low.
+
+.. list-table:: Gate enables
+   :header-rows: 1
+   :widths: 24 8 22 38 8
+
+   * - Gate
+     - Count
+     - Registers
+     - Opens in a cycle in which
+     - Reset
+   * - ``tex_admission`` ``u_gate``
+     - 1
+     - register 1
+     - the request port handshakes
+     - core
+   * - ``tex_address_unit`` ``u_gate_2`` to ``u_gate_4``
+     - 3
+     - registers 2 to 4
+     - the register before holds a new request (holes carry no coordinates)
+     - core
+   * - ``tex_translate`` ``u_gate_reissue``
+     - 1
+     - head and next keys, their NaN flags
+     - register 3 holds a replay hole
+     - core
+   * - ``tex_translate`` ``g_entry[i]``
+     - ``TB_ENTRIES``
+     - tag of entry i
+     - translation applies a walk start to slot i (one cycle after the
+       decision), so the entry turns pending at the edge
+     - core
+   * - ``tex_translate`` ``u_gate_stage5``
+     - 1
+     - register 5
+     - register 4 holds any slot but a bubble
+     - core
+   * - ``tex_sample_path`` ``g_gate[k]``, k = 6 to 18
+     - 13
+     - register k, with the pool's lane (6) and voxel (7) registers
+     - the valid bit of register k - 1 is set
+     - core
+   * - ``tex_pool`` ``u_write_gate`` of bank n
+     - 8
+     - write register of bank n
+     - a brick beat for bank n was accepted in the cycle before, outside
+       core reset (beats are staged for one cycle)
+     - none
+   * - ``tex_replay_queue`` ``g_push_entry[i]``
+     - 2
+     - push-buffer entry i
+     - a push arrives while the push tail is i
+     - core
+   * - ``tex_replay_queue`` ``g_output_entry[i]``
+     - 4
+     - output entry i
+     - the output tail is i and a record arrives, either as SRAM read data
+       (read issued in the cycle before) or as a push that bypasses the SRAM
+       (push buffer not empty, SRAM and read empty, fewer than four output
+       entries)
+     - core
+   * - ``tex_walker`` ``u_gate_start``
+     - 1
+     - volume, brick and slot of the walk
+     - the walker receives a walk start
+     - core
+   * - ``tex_walker`` ``u_gate_descriptor``
+     - 1
+     - base, strides and stride sum
+     - the walker is in SELECT or STRIDE_SUM
+     - core
+   * - ``tex_walker`` ``u_gate_address``
+     - 1
+     - directory address and coordinate shift registers
+     - the walker is in STRIDE_SUM, MULTIPLY, ADD_BASE or ADD_X
+     - core
+   * - ``tex_walker`` ``u_gate_line``
+     - 1
+     - directory line
+     - the walker is in LINE_WAIT
+     - none
+   * - ``tex_walker`` ``u_gate_entry``
+     - 1
+     - directory entry
+     - the walker is in CACHE_CHECK with a walk-cache hit, or in LINE_WRITE
+     - core
+   * - ``tex_mem_port`` ``u_gate``
+     - 1
+     - ``mem_data``
+     - the walker is in LINE_REQUEST or BRICK_REQUEST while the port holds no
+       request, owes no beat and discards none, and the core reset is not
+       asserted
+     - both
+   * - ``tex_registers`` ``u_access_gate``
+     - 1
+     - write data and field enables
+     - an access level is in its first ``clk`` cycle (read or write, mapped or
+       not)
+     - core
+   * - ``tex_registers`` ``g_descriptor[v]``
+     - 16
+     - descriptor of volume v
+     - a write access to one of volume v's eight words is in its second
+       ``clk`` cycle, and the core reset was not asserted in its first
+     - core
+   * - ``tex_result_buffer`` ``g_entry[i]``
+     - 21
+     - FIFO entry i
+     - register 18 is valid, the FIFO tail is i, and the result cannot go
+       straight to the port register, because that register stays full or
+       the FIFO holds results
+     - core
+   * - ``tex_result_buffer`` ``u_gate_out``
+     - 1
+     - port register (``res_data``)
+     - the port register is free (empty, or its result leaves in this cycle)
+       and a result waits in the FIFO or in register 18
+     - core
+
+The pool's write registers and the walker's line register have no reset, so
+their gates stay closed in reset. The memory request register is cleared only
+by both resets together (Resets, Memory side), so its gate opens under both
+and not under the core reset alone. ``flow/checks/activity_sim.py`` holds
+every gate to this table, cycle by cycle, on a mixed workload.
 
 Scan
 ----

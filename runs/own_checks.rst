@@ -54,6 +54,20 @@ The bad inputs were scratch copies outside the repository; none is kept.
      - a corrupted expected value, a short ``req.hex``, a missing case folder,
        an unknown test
      - BENCH FAIL in each
+   * - ``flow/checks/activity_sim.py`` (``make activity-faults``)
+     - three copies of the RTL, one with the enable of
+       ``u_sample_path.g_gate[8]`` tied to 1, one with the enable of
+       ``u_address_unit.u_gate_3`` tied to 1, one with bit 17 of the WALKS
+       counter's register stuck at 0 (control mutants 98, 106 and 92)
+     - FAIL on each at the planted place: each gate open in 27,876 of 27,876
+       cycles, against its rule in 26,050; the WALKS counter read 00000002
+       for 00020002 after the bit-16 carry, and the wrap round failed too
+   * - ``flow/checks/activity_sim.py``
+     - a testbench copy with the rule of ``u_walker.u_gate_line`` deleted; a
+       fault pattern that is missing, and one found three times; 21 RTL
+       copies, each with one ``tex_clock_gate`` enable site tied to 1
+     - FAIL, the gate has no rule; the runner stops on the pattern count;
+       all 21 fail, 11 on their gate's rule and 10 on a wrong result first
    * - ``flow/scripts/worst_paths.py``
      - run 7's SS setup report with one slack line removed; the same with
        one library setup line removed; a missing run (``make worst-paths``)

@@ -13,6 +13,8 @@ STEPS = [
         " && diff -r -q build/ci/cases tests/cases"]),
     ("sign-off lock, design, bench, coverage, mutants", ["signoff", "run", "signoff/taipan_tex.toml",
         "--only", "lock,design,bench,coverage,mutants", "-j", THREADS, "--out", "build/ci/signoff"]),
+    ("clock gating and counter carries", ["make", "activity-sim"]),
+    ("planted faults fail the activity check", ["make", "activity-faults"]),
     ("flow through global placement", ["make", "ci-flow", f"THREADS={THREADS}"]),
     ("sign-off early on the placed design", ["signoff", "run", "signoff/taipan_tex.toml",
         "--early", "build/flow/global_place.odb", "-j", THREADS, "--out", "build/ci/early"]),
