@@ -92,7 +92,7 @@ Hand-off view checks
 --------------------
 
 Each read-back of ``make views`` was run once on a bad input in a scratch
-folder under ``build/views`` and failed.
+folder and failed.
 
 .. list-table::
    :header-rows: 1
@@ -106,11 +106,12 @@ folder under ``build/views`` and failed.
      - KLayout stops with "Unexpected end-of-file", and make fails and deletes
        the copy
    * - ``flow/checks/views_gds.py``
-     - run 11's A0 ``final.gds`` (release 1.0), read by the script outside
-       ``make``, which carries the notch's placement blockage on 31/0 and no
+     - ``make`` of the GDS view from run 11's A0 build (release 1.0), whose
+       ``final.gds`` carries the notch's placement blockage on 31/0 and no
        outline on 100/0
      - "100/0 does not hold exactly the L of the outline" and "layers that
-       are not the kit's: 31/0 (1 shapes in the top cell)", exit 1 (on the
+       are not the kit's: 31/0 (1 shapes in the top cell)", and make fails
+       and deletes the copy (on the
        GDS streamed by release 1.0.1's ``flow/scripts/gds.tcl`` from the same
        DEF: PASS, 41 layers, none outside the kit's)
    * - ``flow/scripts/gds_outline.py``
