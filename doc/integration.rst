@@ -421,7 +421,8 @@ each check was seen to fail is in the run record *Own checks seen to fail*.
        square, 12 SRAM instances, no mask shape in the notch, the L alone on
        100/0 and the square alone on 235/0 in the top cell, and no layer
        outside the kit's layer properties and stream layer map
-     - pass
+     - pass on run 13's A0 GDS, 41 layers (this form of the check is
+       release 1.0.1's)
    * - LEF
      - ``flow/checks/views_lef.tcl`` in OpenROAD (``read_lef``): the L's area
        obstructed on M1 to M9, nothing over the notch, each port group on its
@@ -523,3 +524,15 @@ equal byte for byte to run 9's except the SPEF files, which differ in their
 ``*DATE`` line only, and the GDS files, whose bytes differ (612 bytes in
 A0's, 816 in B0's) but which KLayout's layout comparison (``LayoutDiff``)
 finds equal.
+
+Run 13
+~~~~~~
+
+``make views`` and ``make views-b0`` (``VIEWS_JOBS=4``) ran on run 13's
+build, release 1.0.1 at commit dc01777, and passed every read-back. Each
+GDS holds 41 layers, all of them the kit's, with the L alone on 100/0 and
+the die square alone on 235/0 in the top cell. Against run 11's views the
+LEF, netlist, SDC files and SS models are equal byte for byte, the SPEF
+files differ in their ``*DATE`` line, and the TT and FF models differ only
+in the order of the four timing groups of ``rst_n`` (every pin's groups,
+compared as sets, are equal).

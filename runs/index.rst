@@ -167,3 +167,23 @@ mode; hold is at FF. Area is cells and macros.
      - 0
      - 24,064 (B0 24,110)
      - ``r11_release.rst``
+   * - 12
+     - 6f0385f, from a clean clone
+     - A0 from one ``make signoff``: ``SIGNOFF PASS`` (28 checks), but not run 11's layout (three cells mirrored otherwise in the clock-tree stage); B0 stopped when its rule check was killed for memory
+     - +32.0
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 24,064
+     - ``r13_release.rst``
+   * - 13
+     - dc01777, on a copy of run 11's build
+     - release 1.0.1: both GDS files streamed again on run 11's databases, A0 and B0 ``SIGNOFF PASS`` (28 and 29 checks), release bars pass, views read back
+     - +30.9 (B0 +22.7)
+     - 0
+     - +1.8 (B0 +0.8)
+     - 0
+     - 0
+     - 24,064 (B0 24,110)
+     - ``r13_release.rst``

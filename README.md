@@ -9,27 +9,53 @@ cycle on a hit, at 1.06 GHz (943 ps) at the slow corner. Misses wait in a
 The slice is flat: one level, `taipan_tex`, with 12 SRAM macros on an
 L-shaped outline.
 
-![Final layout of release 1.0 (B0, run 9)](runs/layout.png)
+![Final layout of release 1.0.1 (B0, the layout of runs 9, 11 and 13)](runs/layout.png)
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is revision B0 of `taipan_tex`, with revision A0 as its
-base. One `make signoff` on a clean checkout (run 11, commit 2ced632, an
-empty build folder, ten threads, 3 hours 14 minutes) built A0 from the RTL,
-signed it off, built B0 from A0's final database and signed it off:
-`SIGNOFF PASS` for `taipan_tex` (28 checks) and for `taipan_tex-b0`
-(29 checks), with every own script passing on both. Its recorded figures,
-its final DEF files and netlists, and its flow reports and own-check files
-but for the order of one clock-tree listing, equal run 9's, from which the
-figures below come (commits e70833b for A0's build, 889584f for B0's build
-and 2b07dbf for B0's sign-off run, recorded in `runs/signoff.csv`). Both
-revisions pass the release bars on run 11's build: `signoff run
+Release 1.0.1 is revision B0 of `taipan_tex`, with revision A0 as its base.
+It holds the layouts of release 1.0 unchanged and differs from it in two
+things, neither of which touches the RTL, the testbench, the constraints or
+a stage up to the routed databases:
+
+- The GDS holds only the kit's layers. Release 1.0 streamed the notch's
+  placement blockage on 31/0, which is not in the kit's layer map and could
+  land on a mask layer when a parent merges by layer number. It now stays
+  out, and the L is drawn as one polygon on `BOUNDARY` (100/0) beside the
+  die square on `DIEAREA` (235/0) (commit 6f0385f). The GDS read-back of
+  `make views` fails on any other layer, and fails on release 1.0's GDS.
+- The activity simulation (`make activity-sim`, in CI, commit 2823116)
+  holds each of the 102 clock gates to its rule (plan, Clock gating) and
+  takes each event counter across its bit-16, bit-17 and 2^32 carries. It
+  fails on each of the three control mutants that the sign-off bench
+  cannot kill (`make activity-faults`).
+
+Run 13 is the release: `make signoff` at commit dc01777 on a copy of run
+11's build folder streamed both GDS files again, rebuilt nothing else (DEF
+files and netlists are run 11's byte for byte), and gave `SIGNOFF PASS` for
+`taipan_tex` (28 checks) and for `taipan_tex-b0` (29 checks),
+with every own script passing. Its recorded figures equal run 11's, which
+equal run 9's, from which the figures below come (commits e70833b for A0's
+build, 889584f for B0's build and 2b07dbf for B0's sign-off run, recorded in
+`runs/signoff.csv`). On run 13's build, `signoff run
 signoff/taipan_tex.toml --release` gave `SIGNOFF PASS`, 29 checks, and
 `signoff run signoff/taipan_tex_b0.toml --release` gave `SIGNOFF PASS`,
-30 checks, each with its 20 recorded figures equal (`runs/r11_release.txt`;
-also at run 9, `runs/r09_release.txt`). The records are
-`runs/r11_release.rst` and `runs/r09_route.rst`, with summaries, drop maps
-and worst paths in `runs/a0/` and `runs/b0/`.
+30 checks, each with its 20 recorded figures equal
+(`runs/r13_release.txt`), and `make views` and `make views-b0` passed every
+read-back.
+
+Run 12, one `make signoff` from a clean checkout with an empty build
+folder (commit 6f0385f), built A0 again and signed it off: `SIGNOFF PASS`
+for `taipan_tex`, 28 checks. Its A0 layout is not release 1.0's, because
+the clock-tree stage mirrored three cells otherwise than run 11 did (Known
+weaknesses), so its figures differ slightly (setup +32.0 ps, hold +2.5 ps)
+and it is not the release. Its B0 did not finish: the kernel's
+out-of-memory killer ended B0's rule check on the routed layout, which needs
+about 30 GB, because run 13's sign-off run was started beside it. Run 12's
+B0 therefore has no sign-off result, and a clean rebuild of B0 is open. The record of
+both runs is `runs/r13_release.rst`; release 1.0's are `runs/r11_release.rst`
+and `runs/r09_route.rst`, with summaries, drop maps and worst paths in
+`runs/a0/` and `runs/b0/`.
 
 - **A0** (`signoff/taipan_tex.toml`): `SIGNOFF PASS`, 28 checks passed.
   RTL freeze stands at commit ae07104 with one change for the rtl check's
@@ -43,12 +69,14 @@ and worst paths in `runs/a0/` and `runs/b0/`.
   `make views-b0`, `doc/integration.rst`).
 - `signoff/pending` is empty.
 
-Open: three control mutants survive within the bars, and the weaknesses
-below are listed; no target is missed.
+Open: the clean rebuild of B0 (run 12) has no sign-off result; a clean
+rebuild does not repeat release 1.0's layouts byte for byte; three control
+mutants survive the sign-off bench within the bars (the activity simulation
+covers them); and the weaknesses below are listed. No target is missed.
 
 ## Targets and results
 
-| Target | Specification | A0, runs 9 and 11 | B0, runs 9 and 11 | Source |
+| Target | Specification | A0, runs 9, 11 and 13 | B0, runs 9, 11 and 13 | Source |
 | --- | --- | --- | --- | --- |
 | Setup at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | +30.9 ps | +22.7 ps | sign-off |
 | Hold, every mode and corner | A0 5 ps, B0 10 ps uncertainty (30 ps between clocks in B0) | +1.8 ps at FF | +0.8 ps at FF | sign-off |
@@ -108,10 +136,14 @@ The run table is `runs/index.rst`.
 | `make model` | the Murphi models of the miss protocol (outside CI) |
 | `make docs` | the documents in `doc/` as HTML |
 
-`THREADS` (default 8) pins the thread count, so runs repeat exactly.
+`THREADS` (default 8) pins the thread count. Runs 9 and 11 repeated each
+other byte for byte at ten threads, but run 12 did not (Known weaknesses).
 `HEAVY_PREFIX` goes in front of the memory-heavy stages (A0's detailed
 route and routed ECO, B0's route and rule check), for example
-`flock /some/lock`, so that two of them never share the machine. Each
+`flock /some/lock`, so that two of them never share the machine. A
+sign-off run is not under it and took up to about 14 GB at five jobs, so it
+must not run beside one of those stages either (in run 12, B0's rule check
+was killed for memory beside one). Each
 stage reruns when the content of its inputs changes. `build/` may be a link
 to a cache folder. From an empty build folder, `make signoff THREADS=10`
 took 3 hours 14 minutes on 15 cores with 47 GB of memory, the router
@@ -182,6 +214,18 @@ peaking at 32.1 GB (run 11, `runs/r11_release.rst`).
   address unit's per-volume sizes (`scale_q`, 528 flops) and the pool's
   fill staging register (`beat_data_q`, 128 flops). Their clock power was not
   measured apart from the total.
+- A rebuild from the RTL does not always repeat the layout. The clock-tree
+  stage mirrors cells with `optimize_mirroring` after its detailed
+  placement, and in run 12 three cells came out mirrored otherwise than in
+  run 11 (one in run 11 against run 9, which the later stages absorbed).
+  From global route on run 12 diverged: the routed ECO changed 10 cells
+  instead of 9, and A0 signed off at +32.0 ps setup and +2.5 ps hold
+  against release 1.0's +30.9 and +1.8 ps. The command's order over nets of
+  equal wirelength follows heap addresses (OpenROAD pull request "dpl: make
+  optimize_mirroring deterministic"); this was read from the kind of
+  difference, not traced in the tool. Release 1.0.1 therefore keeps run
+  11's databases. The fix changes `flow/scripts/cts.tcl`, an A0 stage, so it
+  waits for the next A0 rebuild.
 - The clock tree stage writes its branch lists
   (`reports/cts_clock_branches.txt` and `cts_clock_branches_before.txt`) in
   an order that changes from run to run; run 11's held the same 966 lines
