@@ -169,13 +169,13 @@ mode; hold is at FF. Area is cells and macros.
      - ``r11_release.rst``
    * - 12
      - 6f0385f, from a clean clone
-     - A0 from one ``make signoff``: ``SIGNOFF PASS`` (28 checks), but not run 11's layout (three cells mirrored otherwise in the clock-tree stage); B0 stopped when its rule check was killed for memory
-     - +32.0
+     - A0 and B0 from a clean clone: ``SIGNOFF PASS`` (28 and 29 checks), but not run 11's layouts (three cells mirrored otherwise in the clock-tree stage); B0 needed a second make call after its rule check was killed for memory
+     - +32.0 (B0 +25.6)
      - 0
-     - +2.5
+     - +2.5 (B0 +0.5)
      - 0
      - 0
-     - 24,064
+     - 24,064 (B0 24,114)
      - ``r13_release.rst``
    * - 13
      - dc01777, on a copy of run 11's build

@@ -35,17 +35,31 @@ A0 signed off: every own script passed, and ``SIGNOFF PASS`` for
 ``taipan_tex``, 28 checks passed (not applicable: frozen, antenna, rebuilt,
 levels, faults, record).
 
-B0 did not finish. Its ECO added or resized 465 cells (run 11: 424), and its
-route took three attempts: the first left 7 violations on kept nets, which
-were noted for the next, and the rule check on the second splice found one
-marker between a routed net and a kept net. The rule check on the third
-splice needs about 30 GB, and at 14:22 the kernel's out-of-memory killer
-ended it, because run 13's B0 sign-off run was using about 8 GB beside it.
-The make call then stopped with an error (exit 2). Running a sign-off run
-beside a B0 rule check was an error in how the machine was used, not a
-failure of the flow, but run 12's B0 has no sign-off result. Resuming it
-(``make signoff-b0`` in the same clone, about 70 minutes) was not done
-before this record was written.
+B0 did not finish in that call. Its ECO added or resized 465 cells (run
+11: 424), and its route took three attempts: the first left 7 violations on
+kept nets, which were noted for the next, and the rule check on the second
+splice found one marker between a routed net and a kept net. The rule check
+on the third splice needs about 30 GB, and at 14:22 the kernel's
+out-of-memory killer ended it, because run 13's B0 sign-off run was using
+about 8 GB beside it. The make call then stopped with an error (exit 2).
+Running a sign-off run beside a B0 rule check was an error in how the
+machine was used, not a failure of the flow.
+
+B0 was then resumed in the same clone, with CI the only other work::
+
+  make signoff-b0 THREADS=10 SIGNOFF_ARGS=--record \
+    HEAVY_PREFIX="flock /var/cache/taipan_tex/heavy.lock"
+
+It ran from 15:10 to 16:08 and repeated the first attempt's steps: the
+same 465 cells (459 added, 6 resized, 0.638% of 72,835), three route
+attempts with 856 and then 857 routed nets, and on the last splice no
+marker between routed nets (17 that name one routed net alone and 666 that
+name only kept wires were left, as in runs 9 and 11). Every own script
+passed, and ``SIGNOFF PASS`` for ``taipan_tex-b0``, 29 checks passed (not
+applicable: antenna, rebuilt, levels, faults, record), at setup +25.6 ps,
+hold +0.5 ps, 95.01 mW and a cell area of 10,400.7 µm². So both revisions of a
+clean rebuild sign off, though in two make calls, and with layouts that are
+not release 1.0's.
 
 Run 12's layouts are not run 11's, so the release does not come from it.
 Synthesis, floorplan, power grid and both placement stages wrote files equal

@@ -46,13 +46,14 @@ read-back.
 
 Run 12, one `make signoff` from a clean checkout with an empty build
 folder (commit 6f0385f), built A0 again and signed it off: `SIGNOFF PASS`
-for `taipan_tex`, 28 checks. Its A0 layout is not release 1.0's, because
-the clock-tree stage mirrored three cells otherwise than run 11 did (Known
-weaknesses), so its figures differ slightly (setup +32.0 ps, hold +2.5 ps)
-and it is not the release. Its B0 did not finish: the kernel's
-out-of-memory killer ended B0's rule check on the routed layout, which needs
-about 30 GB, because run 13's sign-off run was started beside it. Run 12's
-B0 therefore has no sign-off result, and a clean rebuild of B0 is open. The record of
+for `taipan_tex`, 28 checks. Its B0 stopped when the kernel's
+out-of-memory killer ended B0's rule check (about 30 GB), because run 13's
+sign-off run had been started beside it. Resumed with `make signoff-b0` in
+the same clone, B0 signed off too: `SIGNOFF PASS` for `taipan_tex-b0`,
+29 checks. Run 12's layouts are not release 1.0's, because the clock-tree
+stage mirrored three cells otherwise than run 11 did (Known weaknesses), so
+its figures differ slightly (A0 setup +32.0 ps and hold +2.5 ps, B0 setup
++25.6 ps and hold +0.5 ps) and it is not the release. The record of
 both runs is `runs/r13_release.rst`; release 1.0's are `runs/r11_release.rst`
 and `runs/r09_route.rst`, with summaries, drop maps and worst paths in
 `runs/a0/` and `runs/b0/`.
@@ -69,10 +70,10 @@ and `runs/r09_route.rst`, with summaries, drop maps and worst paths in
   `make views-b0`, `doc/integration.rst`).
 - `signoff/pending` is empty.
 
-Open: the clean rebuild of B0 (run 12) has no sign-off result; a clean
-rebuild does not repeat release 1.0's layouts byte for byte; three control
-mutants survive the sign-off bench within the bars (the activity simulation
-covers them); and the weaknesses below are listed. No target is missed.
+Open: a clean rebuild does not repeat release 1.0's layouts byte for byte,
+and run 12 took two make calls; three control mutants survive the sign-off
+bench within the bars (the activity simulation covers them); and the
+weaknesses below are listed. No target is missed.
 
 ## Targets and results
 
