@@ -53,13 +53,14 @@ B0 was then resumed in the same clone, with CI the only other work::
 It ran from 15:10 to 16:08 and repeated the first attempt's steps: the
 same 465 cells (459 added, 6 resized, 0.638% of 72,835), three route
 attempts with 856 and then 857 routed nets, and on the last splice no
-marker between routed nets (17 that name one routed net alone and 666 that
-name only kept wires were left, as in runs 9 and 11). Every own script
+marker between routed nets (17 markers that name one routed net alone and
+666 that name only kept wires were left, as runs 9 and 11 left their 46 and
+609). Every own script
 passed, and ``SIGNOFF PASS`` for ``taipan_tex-b0``, 29 checks passed (not
 applicable: antenna, rebuilt, levels, faults, record), at setup +25.6 ps,
-hold +0.5 ps, 95.01 mW and a cell area of 10,400.7 µm². So both revisions of a
-clean rebuild sign off, though in two make calls, and with layouts that are
-not release 1.0's.
+hold +0.5 ps, 95.01 mW and a cell area of 10,400.7 µm². So both revisions
+of a clean rebuild sign off, though in two make calls, and with layouts that
+are not release 1.0's.
 
 Run 12's layouts are not run 11's, so the release does not come from it.
 Synthesis, floorplan, power grid and both placement stages wrote files equal
@@ -179,9 +180,10 @@ and on run 11's, through ``make``::
   FAIL GDS 100/0 does not hold exactly the L of the outline
   FAIL GDS layers that are not the kit's: 31/0 (1 shapes in the top cell)
 
-The sign-off command's ``drc`` ran on the new A0 GDS of run 11's DEF before
-the release run too, with ``--only drc,lvs``: both passed, with 64,261
-markers in the rules that stock blocks break, the same count as run 11's.
+The sign-off command's ``drc`` and ``lvs`` also ran on the new A0 GDS of
+run 11's DEF before run 13, with ``--only drc,lvs``: both passed, ``drc``
+with 64,261 markers in the rules that stock blocks break, the same count as
+run 11's.
 The deck does not read 100/0, and the sign-off command reads that layer
 only as the cells' outline when it looks for device layers drawn over cells
 in the top, of which this block has none.
@@ -215,8 +217,8 @@ Activity simulation
   fault walk_bit17: fails as planted (counter WALKS round bit 16 into 17: preset 0001fffe read 00000002 expected 00020002 FAIL; build 19 s, run 1.0 s)
   PASS activity faults: all 3 planted faults fail the check at the planted place
 
-Open fractions on the check's workload for some groups (the full list is in the
-output of ``make activity-sim``):
+Open fractions on the check's workload for some groups (the full list is
+in the output of ``make activity-sim``):
 
 .. list-table::
    :header-rows: 1

@@ -33,10 +33,10 @@ a stage up to the routed databases:
 Run 13 is the release: `make signoff` at commit dc01777 on a copy of run
 11's build folder streamed both GDS files again, rebuilt nothing else (DEF
 files and netlists are run 11's byte for byte), and gave `SIGNOFF PASS` for
-`taipan_tex` (28 checks) and for `taipan_tex-b0` (29 checks),
-with every own script passing. Its recorded figures equal run 11's, which
-equal run 9's, from which the figures below come (commits e70833b for A0's
-build, 889584f for B0's build and 2b07dbf for B0's sign-off run, recorded in
+`taipan_tex` (28 checks) and for `taipan_tex-b0` (29 checks), with every
+own script passing. Its recorded figures equal run 11's, which equal run
+9's, from which the figures below come (commits e70833b for A0's build,
+889584f for B0's build and 2b07dbf for B0's sign-off run, recorded in
 `runs/signoff.csv`). On run 13's build, `signoff run
 signoff/taipan_tex.toml --release` gave `SIGNOFF PASS`, 29 checks, and
 `signoff run signoff/taipan_tex_b0.toml --release` gave `SIGNOFF PASS`,
@@ -53,9 +53,9 @@ the same clone, B0 signed off too: `SIGNOFF PASS` for `taipan_tex-b0`,
 29 checks. Run 12's layouts are not release 1.0's, because the clock-tree
 stage mirrored three cells otherwise than run 11 did (Known weaknesses), so
 its figures differ slightly (A0 setup +32.0 ps and hold +2.5 ps, B0 setup
-+25.6 ps and hold +0.5 ps) and it is not the release. The record of
-both runs is `runs/r13_release.rst`; release 1.0's are `runs/r11_release.rst`
-and `runs/r09_route.rst`, with summaries, drop maps and worst paths in
++25.6 ps and hold +0.5 ps) and it is not the release. The record of both
+runs is `runs/r13_release.rst`; release 1.0's are `runs/r11_release.rst` and
+`runs/r09_route.rst`, with summaries, drop maps and worst paths in
 `runs/a0/` and `runs/b0/`.
 
 - **A0** (`signoff/taipan_tex.toml`): `SIGNOFF PASS`, 28 checks passed.
@@ -144,8 +144,8 @@ route and routed ECO, B0's route and rule check), for example
 `flock /some/lock`, so that two of them never share the machine. A
 sign-off run is not under it and took up to about 14 GB at five jobs, so it
 must not run beside one of those stages either (in run 12, B0's rule check
-was killed for memory beside one). Each
-stage reruns when the content of its inputs changes. `build/` may be a link
+was killed for memory beside one). Each stage reruns when the content of its
+inputs changes. `build/` may be a link
 to a cache folder. From an empty build folder, `make signoff THREADS=10`
 took 3 hours 14 minutes on 15 cores with 47 GB of memory, the router
 peaking at 32.1 GB (run 11, `runs/r11_release.rst`).
