@@ -84,7 +84,7 @@ $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/global_place.stamp
 
 # REPAIR AND DETAILED PLACEMENT
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/global_place.odb FORCE
-	$(call content_stamp,$(FLOW_BUILD)/global_place.odb $(SCRIPTS)/place.tcl $(SCRIPTS)/checks.tcl $(SCRIPTS)/layout_image.py sdc/func.sdc /opt/signoff/sdc.tcl $(OPENROAD_COMMON),)
+	$(call content_stamp,$(FLOW_BUILD)/global_place.odb $(SCRIPTS)/place.tcl $(SCRIPTS)/checks.tcl $(SCRIPTS)/mirroring.tcl $(SCRIPTS)/layout_image.py sdc/func.sdc /opt/signoff/sdc.tcl $(OPENROAD_COMMON),)
 
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.stamp
 	$(call timed,$(RUN_OPENROAD) $(SCRIPTS)/place.tcl -log $(LOGS)/place.log > /dev/null)

@@ -21,7 +21,7 @@ backend: gds backend-checks netlist-sim scan-sim
 
 # CLOCK TREE AND TIMING REPAIR
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.odb FORCE
-	$(call content_stamp,$(FLOW_BUILD)/place.odb $(SCRIPTS)/cts.tcl $(BACKEND_COMMON),$(HOLD_MARGIN_PS))
+	$(call content_stamp,$(FLOW_BUILD)/place.odb $(SCRIPTS)/cts.tcl $(SCRIPTS)/mirroring.tcl $(BACKEND_COMMON),$(HOLD_MARGIN_PS))
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
 	$(call timed,$(RUN_OPENROAD) $(SCRIPTS)/cts.tcl -log $(LOGS)/cts.log > /dev/null)

@@ -3,6 +3,7 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 source $scripts/corners.tcl
 source $scripts/checks.tcl
+source $scripts/mirroring.tcl
 source $scripts/report.tcl
 read_corner_libraries {slow SS fast FF}
 read_db $build/place.odb
@@ -759,7 +760,7 @@ global_connect
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 check_supplies
 estimate_parasitics -placement

@@ -3,6 +3,7 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 source $scripts/libraries.tcl
 source $scripts/checks.tcl
+source $scripts/mirroring.tcl
 read_db $build/global_place.odb
 source $scripts/layer_rc.tcl
 
@@ -36,7 +37,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # CHECKS
