@@ -35,3 +35,14 @@ $(SUMMARY_DIR)/summary.stamp: FORCE
 $(SUMMARY_DIR)/$(SIGNOFF_NAME)_signoff.rst: $(SUMMARY_DIR)/summary.stamp
 	$(PYTHON_EXE) $(SCRIPTS)/signoff_summary.py --run $(SIGNOFF_RUN) --out $(SUMMARY_DIR) --prefix $(SIGNOFF_NAME) \
 	  --platform $(PLATFORM_DIR) $(if $(SUMMARY_LABEL),--label "$(SUMMARY_LABEL)")
+
+# RELEASE COMPARISON
+# Compares the A0 and B0 final DEF and netlist of the build with a release's, byte for byte, from the
+# SHA-256 sums kept under runs/. A rebuild that is meant to repeat the release must pass it.
+RELEASE_HASHES ?= runs/release_1_0.sha256
+
+.PHONY: release-compare
+release-compare:
+	@mkdir -p $(CHECK_REPORTS)
+	$(PYTHON) flow/checks/release_compare.py --hashes $(RELEASE_HASHES) --a0 $(FLOW_BUILD) --b0 $(B0_BUILD) \
+	  --report $(CHECK_REPORTS)/release_compare.txt

@@ -81,6 +81,13 @@ The bad inputs were scratch copies outside the repository; none is kept.
      - a DEF file that does not exist
      - exit 1 (the earlier script ended with status 0 on any failure inside
        KLayout, so it could not fail)
+   * - ``flow/checks/release_compare.py`` (``make release-compare``)
+     - run 12's build, a clean rebuild whose clock-tree stage mirrored three
+       cells otherwise; a copy of ``runs/release_1_0.sha256`` cut after the
+       A0 DEF line, with one line of text appended
+     - four DIFFERS lines and FAIL, make error 1; "line 4 cannot be read"
+       and three files not listed, exit 1 (on the builds of runs 9 and 13:
+       PASS, four files equal)
 
 The clock-tree and B0 checks of run 6 extracted the layout but did not read
 the parasitics back into the timer, so their slews and hold slacks had no

@@ -132,6 +132,7 @@ The run table is `runs/index.rst`.
 | `make signoff-b0` | B0: `make b0`, `make b0-checks` and `signoff run signoff/taipan_tex_b0.toml` |
 | `make views`, `make views-b0` | the hand-off views of A0 into `build/views/a0/` and of B0 into `build/views/b0/`, each read back by a tool |
 | `make worst-paths`, `make signoff-summary` | excerpts of the five worst paths per mode, and the timing and IR summary with drop maps, from a finished sign-off run |
+| `make release-compare` | compares the build's A0 and B0 final DEF and netlist with release 1.0's, byte for byte, from the sums in `runs/release_1_0.sha256`; fails on any difference |
 | `make activity-sim` | an RTL simulation that holds every clock gate to its rule (plan, Clock gating), prints each gate's open fraction, and presets each event counter below its carries and reads it over AXI4-Lite |
 | `make activity-faults` | the same check on three copies of the RTL, each with one planted fault; passes only if each copy fails |
 | `make model` | the Murphi models of the miss protocol (outside CI) |
