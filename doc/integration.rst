@@ -529,10 +529,19 @@ Run 13
 ~~~~~~
 
 ``make views`` and ``make views-b0`` (``VIEWS_JOBS=4``) ran on run 13's
-build, release 1.0.1 at commit dc01777, and passed every read-back. Each
+build (commit dc01777, run 11's databases) and passed every read-back. Each
 GDS holds 41 layers, all of them the kit's, with the L alone on 100/0 and
 the die square alone on 235/0 in the top cell. Against run 11's views the
 LEF, netlist, SDC files and SS models are equal byte for byte, the SPEF
 files differ in their ``*DATE`` line, and the TT and FF models differ only
 in the order of the four timing groups of ``rst_n`` (every pin's groups,
 compared as sets, are equal).
+
+Run 14
+~~~~~~
+
+``make views`` and ``make views-b0`` ran on run 14's build, the clean
+rebuild of release 1.0.1 at commit 63efac8, and passed every read-back.
+Against run 13's views the LEF, netlist, SDC files and all three timing
+models are equal byte for byte, the SPEF files differ in their ``*DATE``
+line only, and the GDS files are equal by KLayout's ``LayoutDiff``.

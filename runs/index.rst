@@ -187,3 +187,13 @@ mode; hold is at FF. Area is cells and macros.
      - 0
      - 24,064 (B0 24,110)
      - ``r13_release.rst``
+   * - 14
+     - 63efac8, from a clean clone
+     - release 1.0.1 rebuilt by one ``make signoff`` after the mirroring change: A0 and B0 ``SIGNOFF PASS`` (28 and 29 checks), every own script passes, DEF files and netlists equal to run 11's, release bars pass, views read back
+     - +30.9 (B0 +22.7)
+     - 0
+     - +1.8 (B0 +0.8)
+     - 0
+     - 0
+     - 24,064 (B0 24,110)
+     - ``r14_rebuild.rst``

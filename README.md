@@ -9,14 +9,14 @@ cycle on a hit, at 1.06 GHz (943 ps) at the slow corner. Misses wait in a
 The slice is flat: one level, `taipan_tex`, with 12 SRAM macros on an
 L-shaped outline.
 
-![Final layout of release 1.0.1 (B0, the layout of runs 9, 11 and 13)](runs/layout.png)
+![Final layout of release 1.0.1 (B0, the layout of runs 9, 11, 13 and 14)](runs/layout.png)
 
 ## Release 1.0.1
 
 Release 1.0.1 is revision B0 of `taipan_tex`, with revision A0 as its base.
-It holds the layouts of release 1.0 unchanged and differs from it in two
-things, neither of which touches the RTL, the testbench, the constraints or
-a stage up to the routed databases:
+Its A0 and B0 DEF files and netlists are release 1.0's byte for byte. It
+differs from release 1.0 in three things, none of which touches the RTL,
+the testbench or the constraints:
 
 - The GDS holds only the kit's layers. Release 1.0 streamed the notch's
   placement blockage on 31/0, which is not in the kit's layer map and could
@@ -29,34 +29,38 @@ a stage up to the routed databases:
   takes each event counter across its bit-16, bit-17 and 2^32 carries. It
   fails on each of the three control mutants that the sign-off bench
   cannot kill (`make activity-faults`).
+- The placement and clock-tree stages mirror cells in a fixed order
+  (`flow/scripts/mirroring.tcl`, commit 63efac8). They called the placer's
+  `optimize_mirroring`, whose order over nets of equal length follows object
+  addresses, so the same placement gave three different clock-tree
+  databases in four runs, and a clean rebuild (run 12) did not repeat
+  release 1.0's layouts. `mirror_cells` is the same greedy pass with nets of
+  equal length taken by net id, and gives release 1.0's placement and run
+  9's clock-tree database, whose later stages are release 1.0's
+  (`runs/r14_rebuild.rst`).
 
-Run 13 is the release: `make signoff` at commit dc01777 on a copy of run
-11's build folder streamed both GDS files again, rebuilt nothing else (DEF
-files and netlists are run 11's byte for byte), and gave `SIGNOFF PASS` for
-`taipan_tex` (28 checks) and for `taipan_tex-b0` (29 checks), with every
-own script passing. Its recorded figures equal run 11's, which equal run
-9's, from which the figures below come (commits e70833b for A0's build,
-889584f for B0's build and 2b07dbf for B0's sign-off run, recorded in
-`runs/signoff.csv`). On run 13's build, `signoff run
-signoff/taipan_tex.toml --release` gave `SIGNOFF PASS`, 29 checks, and
+Run 14 is the release build: one `make signoff THREADS=10` from a clean
+checkout of commit 63efac8 with an empty build folder. It built A0 and B0
+and gave `SIGNOFF PASS` for `taipan_tex` (28 checks) and for
+`taipan_tex-b0` (29 checks), with every own script passing, and its A0 and
+B0 `final.def` and `final.v` are run 11's byte for byte (`make
+release-compare`). Its `--record` left `runs/signoff.csv` unchanged, so its
+figures equal run 11's and run 9's, from which the figures below come
+(commits e70833b for A0's build, 889584f for B0's build and 2b07dbf for B0's
+sign-off run, recorded in `runs/signoff.csv`). On run 14's build, `signoff
+run signoff/taipan_tex.toml --release` gave `SIGNOFF PASS`, 29 checks, and
 `signoff run signoff/taipan_tex_b0.toml --release` gave `SIGNOFF PASS`,
-30 checks, each with its 20 recorded figures equal
-(`runs/r13_release.txt`), and `make views` and `make views-b0` passed every
-read-back.
+30 checks, each with its 20 recorded figures equal (`runs/r14_rebuild.txt`),
+and `make views` and `make views-b0` passed every read-back.
 
-Run 12, one `make signoff` from a clean checkout with an empty build
-folder (commit 6f0385f), built A0 again and signed it off: `SIGNOFF PASS`
-for `taipan_tex`, 28 checks. Its B0 stopped when the kernel's
-out-of-memory killer ended B0's rule check (about 30 GB), because run 13's
-sign-off run had been started beside it. Resumed with `make signoff-b0` in
-the same clone, B0 signed off too: `SIGNOFF PASS` for `taipan_tex-b0`,
-29 checks. Run 12's layouts are not release 1.0's, because the clock-tree
-stage mirrored three cells otherwise than run 11 did (Known weaknesses), so
-its figures differ slightly (A0 setup +32.0 ps and hold +2.5 ps, B0 setup
-+25.6 ps and hold +0.5 ps) and it is not the release. The record of both
-runs is `runs/r13_release.rst`; release 1.0's are `runs/r11_release.rst` and
-`runs/r09_route.rst`, with summaries, drop maps and worst paths in
-`runs/a0/` and `runs/b0/`.
+Run 13 (commit dc01777) had streamed the new GDS on a copy of run 11's
+build folder and signed it off in the same way, with the release bars and
+views (`runs/r13_release.rst`). Run 12, the clean rebuild before the
+mirroring change, signed off both revisions with other layouts (A0 setup
++32.0 ps and hold +2.5 ps, B0 setup +25.6 ps and hold +0.5 ps) in two make
+calls, and is not a release. Release 1.0's records are
+`runs/r11_release.rst` and `runs/r09_route.rst`, with summaries, drop maps
+and worst paths in `runs/a0/` and `runs/b0/`.
 
 - **A0** (`signoff/taipan_tex.toml`): `SIGNOFF PASS`, 28 checks passed.
   RTL freeze stands at commit ae07104 with one change for the rtl check's
@@ -70,14 +74,13 @@ runs is `runs/r13_release.rst`; release 1.0's are `runs/r11_release.rst` and
   `make views-b0`, `doc/integration.rst`).
 - `signoff/pending` is empty.
 
-Open: a clean rebuild does not repeat release 1.0's layouts byte for byte,
-and run 12 took two make calls; three control mutants survive the sign-off
-bench within the bars (the activity simulation covers them); and the
-weaknesses below are listed. No target is missed.
+Open: three control mutants survive the sign-off bench within the bars
+(the activity simulation covers them), and the weaknesses below are listed.
+No target is missed.
 
 ## Targets and results
 
-| Target | Specification | A0, runs 9, 11 and 13 | B0, runs 9, 11 and 13 | Source |
+| Target | Specification | A0, runs 9, 11, 13 and 14 | B0, runs 9, 11, 13 and 14 | Source |
 | --- | --- | --- | --- | --- |
 | Setup at SS, 5% OCV, 28 ps uncertainty | 943 ps, slack >= 0 | +30.9 ps | +22.7 ps | sign-off |
 | Hold, every mode and corner | A0 5 ps, B0 10 ps uncertainty (30 ps between clocks in B0) | +1.8 ps at FF | +0.8 ps at FF | sign-off |
@@ -138,8 +141,9 @@ The run table is `runs/index.rst`.
 | `make model` | the Murphi models of the miss protocol (outside CI) |
 | `make docs` | the documents in `doc/` as HTML |
 
-`THREADS` (default 8) pins the thread count. Runs 9 and 11 repeated each
-other byte for byte at ten threads, but run 12 did not (Known weaknesses).
+`THREADS` (default 8) pins the thread count. At ten threads, runs 9, 11
+and 14 gave the same DEF files and netlists (run 14 from a clean checkout
+after the mirroring change); other thread counts were not compared.
 `HEAVY_PREFIX` goes in front of the memory-heavy stages (A0's detailed
 route and routed ECO, B0's route and rule check), for example
 `flock /some/lock`, so that two of them never share the machine. A
@@ -149,7 +153,8 @@ was killed for memory beside one). Each stage reruns when the content of its
 inputs changes. `build/` may be a link
 to a cache folder. From an empty build folder, `make signoff THREADS=10`
 took 3 hours 14 minutes on 15 cores with 47 GB of memory, the router
-peaking at 32.1 GB (run 11, `runs/r11_release.rst`).
+peaking at 32.1 GB (run 11, `runs/r11_release.rst`); run 14 took 3 hours
+16 minutes.
 
 ## Layout of the repository
 
@@ -178,7 +183,8 @@ peaking at 32.1 GB (run 11, `runs/r11_release.rst`).
   parasitics, so its port budgets take another reference register than
   sign-off does; B0's ECO showed that this can hide 7 ps of hold on input
   paths. A0 passes sign-off, but its ECO's own view of the port paths is not
-  sign-off's. It is left as it ran, since a change would rebuild A0.
+  sign-off's. It is left as it ran, since a change would change the
+  layouts, which release 1.0.1 holds to release 1.0's.
 - B0 routes only its own nets by holding every other net as special wires
   in a session read from DEF, then splicing A0's wires back (plan, Revision
   B0). The router's rule check on the spliced layout judges only markers
@@ -216,30 +222,29 @@ peaking at 32.1 GB (run 11, `runs/r11_release.rst`).
   address unit's per-volume sizes (`scale_q`, 528 flops) and the pool's
   fill staging register (`beat_data_q`, 128 flops). Their clock power was not
   measured apart from the total.
-- A rebuild from the RTL does not always repeat the layout. The clock-tree
-  stage mirrors cells with `optimize_mirroring` after its detailed
-  placement, and in run 12 three cells came out mirrored otherwise than in
-  run 11 (one in run 11 against run 9, which the later stages absorbed).
-  From global route on run 12 diverged: the routed ECO changed 10 cells
-  instead of 9, and A0 signed off at +32.0 ps setup and +2.5 ps hold
-  against release 1.0's +30.9 and +1.8 ps. The command's order over nets of
-  equal wirelength follows heap addresses (OpenROAD pull request "dpl: make
-  optimize_mirroring deterministic"); this was read from the kind of
-  difference, not traced in the tool. Release 1.0.1 therefore keeps run
-  11's databases. The fix changes `flow/scripts/cts.tcl`, an A0 stage, so it
-  waits for the next A0 rebuild.
+- A rebuild repeats the release by test, not by proof. Run 14 repeated
+  release 1.0's DEF files and netlists from a clean checkout at ten
+  threads, after the mirroring change. Other tool steps may also follow
+  object addresses: the pull request that describes the mirroring order
+  names the repair tool's buffer list, sorted on input capacitance alone,
+  as another. Only the mirroring was seen to differ between runs 9, 11
+  and 12, and only ten-thread runs on this machine and this OpenROAD (26Q2)
+  were compared. `make release-compare` tells whether a build repeats the
+  release.
 - The clock tree stage writes its branch lists
   (`reports/cts_clock_branches.txt` and `cts_clock_branches_before.txt`) in
   an order that changes from run to run; run 11's held the same 966 lines
-  as run 9's in another order. Every other report repeated byte for byte.
-  Sorting them would change an A0 stage's script, so it waits for the next
-  A0 rebuild.
+  as run 9's in another order, and run 14's the same lines again. Every
+  other report repeated byte for byte. Run 14 rebuilt A0 with the mirroring
+  change alone, so that any difference in its result would point to that
+  change; the sort waits for the next change to the clock-tree stage.
 - The SRAM cells in the hand-off GDS are empty, as the kit gives them.
 - Some code is written twice: the delay-cell patch of the routed ECO in
   `flow/scripts/eco.tcl` and `flow/scripts/b0_eco.tcl`, and the map drawing
   in `flow/scripts/layout_image.py` and `flow/scripts/signoff_summary.py`.
-  Both A0 files are inputs of the A0 stages, so sharing the code would
-  rebuild A0. The fallback for escaped net names (find the name, then
+  Both A0 files are inputs of the A0 stages, so sharing the code reruns
+  them; it was kept out of run 14 for the reason given for the branch
+  lists. The fallback for escaped net names (find the name, then
   without backslashes) is written in `flow/scripts/b0_route.tcl` and
   `flow/scripts/b0_route_prep.tcl`; the deeper fix is to write every name
   list in the DEF session's spelling.
