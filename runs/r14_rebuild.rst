@@ -57,13 +57,15 @@ On the two databases before mirroring (about 10 s each):
    * - net id, lowest first
      - 25,693 mirrored, one cell otherwise than run 11
      - 30,862 mirrored, run 12's orientations
-   * - the tool's command, in sessions of their own
-     - 25,692 mirrored, run 11's (in runs 9, 11, 12 and the scratch run)
-     - 30,862 mirrored, run 12's (three sessions)
+   * - the tool's command
+     - 25,692 mirrored, run 11's (inside the stage, in runs 9, 11, 12 and
+       the scratch run)
+     - 30,862 mirrored, run 12's (three sessions of its own); inside the
+       stage, three results in four runs
 
 Either fixed order is as good as the other. Highest id first was taken
 because it gives release 1.0's placement and run 9's clock-tree database,
-whose later stages ended equal byte for byte to run 11's. That the
+from which run 9's final DEF and netlist came out equal to run 11's. That the
 lowest-id order gives exactly the command's result in its own sessions
 shows that ``mirror_cells`` makes the command's choices once the order is
 fixed.
@@ -81,7 +83,7 @@ link to an empty folder, and ran
 from 16:58. The only other work on the machine was CI at commit 74aa4cd
 from 17:20 to 17:40, at the lowest scheduling priority.
 
-.. list-table:: Run 14 against releases 1.0 and 1.0.1, A0
+.. list-table:: Run 14 against runs 11 and 9, A0
    :header-rows: 1
 
    * - Stage output
@@ -146,7 +148,8 @@ the routed ECO and 20.5 GB in B0's route.
   tree against A0, B0 margin on B0 with nothing left, the reset and scan
   netlist simulations), and ``SIGNOFF PASS`` for ``taipan_tex-b0``,
   29 checks passed (not applicable: antenna, rebuilt, levels, faults,
-  record).
+  record). B0's ``final.def`` and ``final.v``, and every file in its
+  ``reports/`` and ``checks/`` folders, equal run 11's byte for byte.
 - ``--record`` left the clone's ``runs/signoff.csv`` unchanged, so every
   recorded figure equals run 11's and run 9's.
 - ``make release-compare`` (commit 74aa4cd) on run 14's build::
