@@ -176,6 +176,15 @@ the LEF, netlist, SDC files and the three timing models are equal byte for
 byte, the SPEF files differ in their ``*DATE`` line only, and the GDS files
 differ in bytes but are equal by KLayout's ``LayoutDiff``, for A0 and B0.
 
+After run 14, the opening comment of ``flow/scripts/mirroring.tcl`` was
+shortened and a wrong claim in it mended (it had said that run 9's later
+stages equal run 11's, where only the final DEF and netlist do). The file
+is hashed by the placement and clock-tree stamps, so a copy of run 14's A0
+folder was taken and ``make grt THREADS=10`` run in a clone with the new
+file: placement and clock tree ran again (33 s and 385 s), ``place.odb``,
+``place.def`` and ``cts.odb`` came out equal byte for byte to run 14's, and
+the global-route stamp stayed unchanged, so no later stage ran.
+
 Excerpt of the verdict lines: ``runs/r14_rebuild.txt``.
 
 What was not done

@@ -1,21 +1,9 @@
 # MIRRORING IN A FIXED ORDER
-# The detailed placer's optimize_mirroring flips cells about their vertical axis where that shortens
-# the nets they touch. It visits the nets longest first, but it takes them from a table keyed by
-# object address and sorts them on length alone with a sort that is not stable, so nets of equal
-# length come in an order that can change from one process to the next. The greedy pass over that
-# order mirrored three cells otherwise in two clean rebuilds of the same placement (runs 11 and 12),
-# and one cell otherwise in runs 9 and 11.
-#
-# mirror_cells runs the same greedy pass in a fixed order: nets by half-perimeter, longest first,
-# and nets of equal length by net id, highest first. A net is left out when it is a supply or
-# special net or has more than 100 instance pins, as in the tool. A cell is a candidate when it is a
-# movable core cell with a pin on the edge of one of its nets' boxes, taken in the order in which the
-# nets are visited; it stays mirrored when the summed half-perimeter of its nets does not grow.
-#
-# Either fixed order for equal lengths is as good as the other. Highest id first was taken because,
-# on run 11's databases before mirroring, it gives run 11's placement and run 9's clock-tree stage
-# (whose later stages equal run 11's byte for byte); lowest id first gives one cell otherwise in
-# placement and run 12's clock-tree stage.
+# The placer's optimize_mirroring takes nets from an address-keyed table and sorts them on length
+# alone, so nets of equal length come in an order that changes between processes, and runs 9, 11 and
+# 12 mirrored cells otherwise on the same placement. mirror_cells is the same greedy pass with equal
+# lengths taken by net id, highest first. That order gives run 11's placement and run 9's clock-tree
+# database, whose final DEF and netlist equal run 11's.
 
 proc mirror_net_box {net} {
   set rect [$net getTermBBox]

@@ -51,7 +51,10 @@ sign-off run, recorded in `runs/signoff.csv`). On run 14's build, `signoff
 run signoff/taipan_tex.toml --release` gave `SIGNOFF PASS`, 29 checks, and
 `signoff run signoff/taipan_tex_b0.toml --release` gave `SIGNOFF PASS`,
 30 checks, each with its 20 recorded figures equal (`runs/r14_rebuild.txt`),
-and `make views` and `make views-b0` passed every read-back.
+and `make views` and `make views-b0` passed every read-back. Since run 14,
+only the opening comment of `flow/scripts/mirroring.tcl` has changed in a
+stage input; placement and clock tree run again with it gave run 14's
+databases byte for byte (`runs/r14_rebuild.rst`).
 
 Run 13 (commit dc01777) had streamed the new GDS on a copy of run 11's
 build folder and signed it off in the same way, with the release bars and
