@@ -36,8 +36,8 @@ the testbench or the constraints:
   databases in four runs, and a clean rebuild (run 12) did not repeat
   release 1.0's layouts. `mirror_cells` is the same greedy pass with nets of
   equal length taken by net id, and gives release 1.0's placement and run
-  9's clock-tree database, whose later stages are release 1.0's
-  (`runs/r14_rebuild.rst`).
+  9's clock-tree database, from which run 9's final DEF files and netlists
+  came out equal to release 1.0's (`runs/r14_rebuild.rst`).
 
 Run 14 is the release build: one `make signoff THREADS=10` from a clean
 checkout of commit 63efac8 with an empty build folder. It built A0 and B0
