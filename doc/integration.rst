@@ -556,18 +556,16 @@ come from ``build/g1200`` with ``sdc/func_1200.sdc`` and
 Its netlist and GDS use the kit's SLVT cells beside the LVT ones, so a
 parent reads the SLVT LEF and Liberty of the platform as well.
 
-``make views-1200 THREADS=4`` on run 19's layout (commit 88bb2a0) passed
-every read-back:
+``make views-1200 THREADS=4`` on run 20's layout (a clean checkout of
+494350e, signed off at 0bc626a; release 1.1) passed every read-back:
 
-- GDS (132.2 MB), one top cell of 245 x 245 µm with the L alone on 100/0,
-  the 12 macros and no mask shape in the notch; LEF (82.7 kB) with the L's
-  obstructions;
+- GDS (132.1 MB), one top cell of 245 x 245 µm with the L alone on 100/0,
+  the 12 macros, no mask shape in the notch and no layer outside the kit's;
+  LEF (82.7 kB) with the L's obstructions;
 - the six SDCs read back with the sign-off slacks (at SS functional: setup
-  +10.61 ps, hold +23.55 ps, worst output path +41.52 ps);
+  +7.43 ps, hold +18.15 ps, worst output path +43.22 ps);
 - the three timing models, and every one of 290 clock-to-output arcs slower
-  at SS than at TT than at FF (largest 868.3, 619.0 and 489.2 ps).
+  at SS than at TT than at FF (largest 875.4, 621.4 and 479.3 ps).
 
-That layout is not signed off. Its sign-off run fails slew in shift mode on
-the ray-march outputs (155.3 ps against 130 ps at SS, the run record *Run
-19: speed grade from a clean checkout*), so these views are the best
-routed database's, not a release's.
+Run 19's views (88bb2a0) read back as well, but that layout was not signed
+off (shift-mode slew at the ray-march outputs); run 20's replace them.

@@ -1864,6 +1864,8 @@ Margins
   SDC, whose ray-march outputs carry 4 fF, while the shift mode puts 8 fF
   on every output, so the grade's stages set 8 fF on those outputs too, and
   the port buffers are BUFx2. In run 19 the port buffers had become
-  HB3xp67 delay cells and reached 155.3 ps in shift mode.
+  HB3xp67 delay cells and reached 155.3 ps in shift mode. In run 20, with
+  BUFx2 port buffers and 8 fF in every repair, sign-off's worst slew was
+  126.8 ps in either mode, at a register input, not at a port.
 - The macro power estimates are the specification's, 3.0 and 1.0 mW scaled
   by 943 / 833 and rounded up to 3.4 and 1.14 mW.

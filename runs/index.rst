@@ -247,3 +247,23 @@ mode; hold is at FF. Area is cells and macros.
      - 0 (router)
      - 10,236.0 (cells)
      - ``r19_grade_clean.rst``
+   * - 20
+     - 494350e, from a clean clone; signed off at 0bc626a
+     - speed grade by one ``make signoff-1200`` with BUFx2 port buffers and 8 fF on the ray-march outputs in every repair: detailed route to 0 violations in 1 h 01 min; routed ECO (151 cells, one full reroute to 0 violations in 1 h 14 min); every own check passes; sign-off passes every design item and fails only the stale open-item row; with the row removed, ``make signoff-1200`` in the same clone gives ``SIGNOFF PASS`` (27 checks)
+     - +7.4 (sign-off)
+     - 0 (sign-off)
+     - +3.1 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 10,233.4 (cells)
+     - ``r20_grade_clean.rst``
+   * - 21
+     - 494350e, run 18's clone continued
+     - B0 rebuilt from run 18's A0 beside run 20: route in three attempts, every own check passes, ``SIGNOFF PASS`` (28 checks, recorded figures unchanged); ``make release-compare`` PASS on A0 and B0
+     - +22.7 (sign-off, recorded)
+     - not measured
+     - +0.8 (sign-off, recorded)
+     - 0
+     - 0 (sign-off)
+     - not measured
+     - ``r21_b0_rebuild.rst``

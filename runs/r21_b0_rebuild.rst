@@ -1,0 +1,40 @@
+Run 21: B0 rebuilt at 494350e, and the release comparison
+=========================================================
+
+Run 18's clone (A0 built and signed off at 45a0c76) was brought to commit
+494350e, whose A0 and B0 stage inputs equal 45a0c76's but for the layout
+picture script. ``make signoff-b0 THREADS=10 CHECK_JOBS=4
+SIGNOFF_ARGS=--record HEAVY_PREFIX="flock LOCK"`` ran in it from 15:26,
+beside run 20 (the speed grade), with which it shared the lock.
+
+- A0: the placement stamp saw the picture script's change and drew the
+  placement picture again; no A0 database was rebuilt.
+- B0: ECO on A0's final database, then its route with rule checks in three
+  attempts (777, 777 and 780 routed nets, as in runs 11 and 14; router
+  time 26, 18 and 19 min, the rest of the stage's 13,755 s spent waiting
+  for run 20's detailed route and routed ECO), finishing session, GDS.
+- B0's own checks all passed: clock tree at three corners in both modes,
+  hold buffers by region (5,518, 5.42% of cell area, limit 8%), cell mix,
+  touched instances (424 of 72,831, 0.582%: 419 added, 5 resized), SRAM
+  placement and clock tree against A0, B0 margin on B0 with nothing left,
+  and the reset and scan netlist simulations.
+- Sign-off, at 20:32::
+
+    SIGNOFF PASS taipan_tex-b0: 28 passed; not applicable: lock, antenna,
+    rebuilt, levels, faults, record
+
+  ``--record`` left ``runs/signoff.csv`` unchanged, so every recorded B0
+  figure equals run 9's.
+- ``make release-compare`` on the clone's build::
+
+    equal   a0/final.def build/flow/final.def
+    equal   a0/final.v build/flow/final.v
+    equal   b0/final.def build/b0/final.def
+    equal   b0/final.v build/b0/final.v
+    PASS: release comparison against runs/release_1_0.sha256
+
+A0's own checks and sign-off at 494350e (``make signoff-a0``, same
+arguments) started at 21:14, once the grade's make call had finished, and
+had not finished when this record was written. A0 stands on run 18's
+``SIGNOFF PASS`` at 45a0c76, whose A0 stage inputs differ from 494350e's
+only in the picture script.
