@@ -249,7 +249,7 @@ mode; hold is at FF. Area is cells and macros.
      - ``r19_grade_clean.rst``
    * - 20
      - 494350e, from a clean clone; signed off at 0bc626a
-     - speed grade by one ``make signoff-1200`` with BUFx2 port buffers and 8 fF on the ray-march outputs in every repair: detailed route to 0 violations in 1 h 01 min; routed ECO (151 cells, one full reroute to 0 violations in 1 h 14 min); every own check passes; sign-off passes every design item and fails only the stale open-item row; with the row removed, ``make signoff-1200`` in the same clone gives ``SIGNOFF PASS`` (27 checks)
+     - speed grade by one ``make signoff-1200`` with BUFx2 port buffers and 8 fF on the ray-march outputs in every repair: detailed route to 0 violations in 1 h 01 min; routed ECO (151 cells, one full reroute to 0 violations in 1 h 14 min); every own check passes; sign-off passes every design item and fails only the stale open-item row; with the row removed, ``make signoff-1200`` in the same clone gives ``SIGNOFF PASS`` (27 checks), and ``--release`` ``SIGNOFF PASS`` (28 checks, 20 of 20 recorded figures equal)
      - +7.4 (sign-off)
      - 0 (sign-off)
      - +3.1 (sign-off)

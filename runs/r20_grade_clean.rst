@@ -235,8 +235,17 @@ Release run
 ~~~~~~~~~~~
 
 ``signoff run signoff/taipan_tex_1200.toml -j 6 -D flow=build/g1200
---release --out build/signoff_release_1200`` started at 20:32 in the same
-clone at 0bc626a and had not finished when this record was written.
+--release --out build/signoff_release_1200`` ran in the same clone at
+0bc626a from 20:32 to 21:22, beside the make call above and B0's sign-off
+run (its ``drc`` took 2,978 s of that)::
+
+  SIGNOFF PASS taipan_tex_1200: 28 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels, faults
+
+  PASS  record       20 of 20 items passed
+
+The release bars passed, and the 20 figures that the record compares equal
+those that run 20 recorded.
 
 Views
 ~~~~~

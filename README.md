@@ -64,7 +64,8 @@ Closed:
   which sign-off fails once nothing fails under it. With that row removed
   (0bc626a, no stage input changed), `make signoff-1200` in the same clone
   ran the own checks and sign-off again: `SIGNOFF PASS`, 27 checks; `signoff run
-  signoff/taipan_tex_1200.toml --release`: started at 20:32, not finished at this commit. Its views read
+  signoff/taipan_tex_1200.toml --release` in the same clone at 0bc626a:
+  `SIGNOFF PASS`, 28 checks, 20 of 20 recorded figures equal. Its views read
   back (`make views-1200`, integration notes). Record:
   `runs/r20_grade_clean.rst`, summaries and worst paths in `runs/g1200/`.
 - A0 (`signoff/taipan_tex.toml`) and B0 (`signoff/taipan_tex_b0.toml`):
