@@ -86,6 +86,10 @@ Closed:
 
 Open:
 
+- The grade's `SIGNOFF PASS` came from a second `make signoff-1200` in run
+  20's clean clone, after the first call failed only on the stale open-item
+  row; a single call from a clean checkout of 0bc626a or later has not
+  been run (about 4 h 40 min here).
 - A0's own checks and sign-off at 494350e (stage inputs equal to run 18's 45a0c76 but for the picture script) started at 21:14 and had not finished at this commit; A0 stands on run 18.
 - Three control mutants survive the sign-off bench within its bars (17 of
   20 against 14); the activity simulation covers them (`make
@@ -136,6 +140,10 @@ takes up to 32.5 GB. A stage reruns when its inputs' content changes;
 
 ## Known weaknesses
 
+- The grade's routed ECO reported -3.78 ps of hold at FF on `clk` in run
+  20, where a separate timing session on the final database and sign-off
+  gave +3.1 ps; the cause was not found, so the ECO's report is no
+  sign-off figure and cannot stand in for one.
 - The grade's routed ECO was meant to route only the nets that its edits
   touch, but the installed router still takes every net through track
   assignment and its first iteration, so it costs about a full detailed
