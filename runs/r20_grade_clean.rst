@@ -113,13 +113,16 @@ result::
   fast corner   hold clk -3.78  axi_clk +3.06
   1090 of 71208 cells SLVT (1.53%), detailed route violations: 0
 
-The fast-corner ``clk`` hold figure of -3.78 ps was not repeated by a
-separate timing session on the final database (final.odb with fillers,
-extracted again, the grade's constraints with the scan enable free): there
-the worst hold at FF was +3.06 ps (``clk``) and +4.03 ps (``axi_clk``), and
-sign-off gave +3.1 ps. The cause of the difference between the two
-sessions was not found (the ECO session reports before the fillers are
-placed); the ECO's report is not a sign-off figure.
+Sign-off gave +3.1 ps of hold at FF, not the -3.78 ps above. Separate
+timing sessions on the final database, extracted again, with the grade's
+constraints and the scan enable free, found the cause: with the
+constraints read before the parasitics, as the route session reads them,
+the worst hold at FF on ``clk`` is -3.78 ps (``scan_in[13]`` into the
+scan input of ``result_buffer`` entry 18; the input's external delay takes
+212.65 ps of reference clock arrival); read after them, as the edit session
+and sign-off read them, it is +3.06 ps (``clk``) and +4.03 ps
+(``axi_clk``). The route session now reads the constraints again after its
+extraction, for its report only (commit after this record; not built).
 
 Own checks
 ----------
@@ -262,9 +265,9 @@ What was not done
 - The sign-off PASS came from a second make call in the clean clone, after
   the first had failed only on the stale open-item row; one clean-checkout
   make call at 0bc626a was not run (it would take about 4 h 40 min here).
-- The cause of the routed ECO's own hold figure at FF (-3.78 ps on ``clk``)
-  differing from a separate session's and sign-off's (+3.1 ps) was not
-  found.
+- The route session's fix for its own hold report (constraints read again
+  after the extraction) was tried only in a separate session on run 20's
+  final database, not in a build.
 - Crosstalk was not analysed; no check in the flow or sign-off does.
 - The routed ECO still routes every net again (1 h 14 min); laying only the
   touched nets needs B0's held special nets (plan, Routed ECO).

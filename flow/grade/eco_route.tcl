@@ -142,6 +142,10 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/final.v
 
 # REPORTS
 extract_routed $build/reports/eco_after.spef {slow typical fast}
+# The constraints again, after the parasitics, so that the port budgets take the extracted mean clock
+# arrival as sign-off does (as flow/grade/eco.tcl reads them). Read only before, run 20's report gave
+# -3.78 ps of hold at FF on a scan input port path where sign-off gave +3.1 ps.
+read_grade_constraints
 write_report $reports/eco_after.txt {
   timing_summary "after the ECO, extracted"
   puts [string trim [join [read_names $reports/eco_edits.txt] \n]]

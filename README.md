@@ -141,9 +141,13 @@ takes up to 32.5 GB. A stage reruns when its inputs' content changes;
 ## Known weaknesses
 
 - The grade's routed ECO reported -3.78 ps of hold at FF on `clk` in run
-  20, where a separate timing session on the final database and sign-off
-  gave +3.1 ps; the cause was not found, so the ECO's report is no
-  sign-off figure and cannot stand in for one.
+  20, where sign-off gave +3.1 ps: its route session read the constraints
+  before the extraction, so the port budgets took another clock arrival. A
+  session on run 20's final database repeated -3.78 ps that way and gave
+  +3.06 ps with the constraints read again after the extraction, which the
+  route session now does for its report. The layout does not depend on it,
+  but the script is an input of the route stage's stamp, so a resumed
+  grade build routes the ECO again (1 h 14 min); no build has run with it.
 - The grade's routed ECO was meant to route only the nets that its edits
   touch, but the installed router still takes every net through track
   assignment and its first iteration, so it costs about a full detailed
