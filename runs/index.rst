@@ -259,7 +259,7 @@ mode; hold is at FF. Area is cells and macros.
      - ``r20_grade_clean.rst``
    * - 21
      - 494350e, run 18's clone continued
-     - B0 rebuilt from run 18's A0 beside run 20: route in three attempts, every own check passes, ``SIGNOFF PASS`` (28 checks, recorded figures unchanged); ``make release-compare`` PASS on A0 and B0
+     - B0 rebuilt from run 18's A0 beside run 20: route in three attempts, every own check passes, ``SIGNOFF PASS`` (28 checks, recorded figures unchanged); ``make release-compare`` PASS on A0 and B0; then A0's own checks and ``SIGNOFF PASS`` (27 checks, recorded figures unchanged)
      - +22.7 (sign-off, recorded)
      - not measured
      - +0.8 (sign-off, recorded)

@@ -1,5 +1,5 @@
-Run 21: B0 rebuilt at 494350e, and the release comparison
-=========================================================
+Run 21: B0 rebuilt and A0 signed off at 494350e, and the release comparison
+===========================================================================
 
 Run 18's clone (A0 built and signed off at 45a0c76) was brought to commit
 494350e, whose A0 and B0 stage inputs equal 45a0c76's but for the layout
@@ -33,8 +33,18 @@ beside run 20 (the speed grade), with which it shared the lock.
     equal   b0/final.v build/b0/final.v
     PASS: release comparison against runs/release_1_0.sha256
 
-A0's own checks and sign-off at 494350e (``make signoff-a0``, same
-arguments) started at 21:14, once the grade's make call had finished, and
-had not finished when this record was written. A0 stands on run 18's
-``SIGNOFF PASS`` at 45a0c76, whose A0 stage inputs differ from 494350e's
-only in the picture script.
+A0 at 494350e
+-------------
+
+``make signoff-a0`` with the same arguments ran in the clone from 21:14 to
+21:52, once the grade's make call had finished. No A0 stage ran again.
+Every own script passed (starting utilization, clock tree at three corners
+in both modes, cell mix, B0 margin, the reset and scan netlist
+simulations), and::
+
+  SIGNOFF PASS taipan_tex: 27 passed; not applicable: lock, frozen, antenna,
+  rebuilt, levels, faults, record
+
+``--record`` left ``runs/signoff.csv`` unchanged. With B0 above, A0 and B0
+each sign off at 494350e, and their final DEF files and netlists are
+release 1.0's.

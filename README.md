@@ -73,7 +73,8 @@ Closed:
   (`--release`) with 20 of 20 recorded figures each in run 14. Since
   release 1.0.1 their stage inputs have changed only in the layout picture
   script (its A0 picture is unchanged byte for byte). A0 at 45a0c76: run
-  18, `SIGNOFF PASS` (27 checks). B0 at 494350e, rebuilt from that A0 in
+  18, `SIGNOFF PASS` (27 checks); at 494350e, every own check and
+  `SIGNOFF PASS` (27 checks, recorded figures unchanged; run 21). B0 at 494350e, rebuilt from that A0 in
   run 18's clone: `SIGNOFF PASS` (28 checks, recorded figures unchanged; run 21). `make release-compare`:
   PASS, both revisions' final DEF and netlist equal to release 1.0's (run 21).
 - CI: `.ci/run` from a clean clone of 494350e with an empty HOME, 11
@@ -90,7 +91,6 @@ Open:
   20's clean clone, after the first call failed only on the stale open-item
   row; a single call from a clean checkout of 0bc626a or later has not
   been run (about 4 h 40 min here).
-- A0's own checks and sign-off at 494350e (stage inputs equal to run 18's 45a0c76 but for the picture script) started at 21:14 and had not finished at this commit; A0 stands on run 18.
 - Three control mutants survive the sign-off bench within its bars (17 of
   20 against 14); the activity simulation covers them (`make
   activity-faults`).
