@@ -77,9 +77,12 @@ Closed:
   `SIGNOFF PASS` (27 checks, recorded figures unchanged; run 21). B0 at 494350e, rebuilt from that A0 in
   run 18's clone: `SIGNOFF PASS` (28 checks, recorded figures unchanged; run 21). `make release-compare`:
   PASS, both revisions' final DEF and netlist equal to release 1.0's (run 21).
-- CI: `.ci/run` from a clean clone of 494350e with an empty HOME, 11
-  passed, 0 failed, in 31 min 44 s beside the grade's detailed route; the
-  grade's steps (lock, design and bench; synthesis; early run) took 4 min.
+- CI: `.ci/run` from clean clones of 494350e and d5185b1 (the grade's
+  recorded figures in) with an empty HOME, 11 passed, 0 failed each, in
+  31 min 44 s and 32 min 2 s beside other runs; the grade's steps (lock,
+  design and bench; synthesis; early run) took 4 min and 3 min 35 s. The
+  commits after d5185b1 change records, documents and the grade's ECO route
+  session (which CI does not run); `make docs` passes.
   CI leaves out the grade's placement, tree, routes, ECO, own checks,
   netlist simulations and full sign-off run, which `make signoff-1200`
   runs, and runs beyond the 20 minutes set for it, most of it in A0's
