@@ -21,6 +21,8 @@ source $scripts/layer_rc.tcl
 #   in reports/eco_route_pins.txt and reports/eco_route_nets.txt;
 # - full: every signal and clock net, as A0's routed ECO does. A0's run 7 and revision B0's first
 #   route attempt stopped on DRT-1231 at untouched flop pins when only the changed nets were laid.
+# The constraints are read here only so that an error in them stops the session before the route;
+# nothing before the report times a path, and the report reads them again after its extraction.
 set ::scan_en_free 1
 set ::clock_tree_built 1
 read_grade_constraints
