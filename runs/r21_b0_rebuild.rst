@@ -10,9 +10,13 @@ beside run 20 (the speed grade), with which it shared the lock.
 - A0: the placement stamp saw the picture script's change and drew the
   placement picture again; no A0 database was rebuilt.
 - B0: ECO on A0's final database, then its route with rule checks in three
-  attempts (777, 777 and 780 routed nets, as in runs 11 and 14; router
-  time 26, 18 and 19 min, the rest of the stage's 13,755 s spent waiting
-  for run 20's detailed route and routed ECO), finishing session, GDS.
+  attempts, as in runs 11 and 14: the first route left 5 violations and
+  named 5 kept nets for the next; the second routed 777 nets and its rule
+  check found 3 markers between a routed net and another net; the third
+  routed 780 nets, and its rule check left 1 marker between routed nets
+  to sign-off (``b0_drc_left.txt``). Router time 26, 18 and 19 min; the
+  rest of the stage's 13,755 s was spent waiting for run 20's detailed
+  route and routed ECO. Then the finishing session and the GDS.
 - B0's own checks all passed: clock tree at three corners in both modes,
   hold buffers by region (5,518, 5.42% of cell area, limit 8%), cell mix,
   touched instances (424 of 72,831, 0.582%: 419 added, 5 resized), SRAM
@@ -48,3 +52,11 @@ simulations), and::
 ``--record`` left ``runs/signoff.csv`` unchanged. With B0 above, A0 and B0
 each sign off at 494350e, and their final DEF files and netlists are
 release 1.0's.
+
+Picture
+-------
+
+B0's final DEF equals release 1.0.1's byte for byte, so its layout is the
+release's picture (runs 9, 11, 13 and 14); no new picture was drawn:
+
+.. image:: layout.png
