@@ -490,6 +490,14 @@ What was not done:
   the models' error against the netlist is unmeasured.
 - The timing models were written once a corner and compared with each
   other, not with a parent's flat timing.
+- Hold inside the block has little room at FF: +1.8 ps in A0, +0.8 ps in
+  B0 and +3.1 ps in the grade (sign-off, runs 9 and 20), over the hold
+  uncertainty that the specification sets. The sign-off command's notes on
+  this kit (``signoff help closing``, ASAP7 at 20,000 cells and more) give
+  hold inside a block 4 to 6 ps worse under a parent's flat timing than in
+  the block alone. Neither the models nor a flat run of this block have
+  measured that here, so a parent that times the block flat may find hold
+  misses inside it that the block's sign-off does not show.
 
 Revision B0
 ~~~~~~~~~~~

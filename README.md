@@ -175,6 +175,11 @@ takes up to 32.5 GB. A stage reruns when its inputs' content changes;
   corners, not at TT alone as sign-off does.
 - A rebuild repeats the release by test, not proof (run 14), at ten threads
   on this machine's OpenROAD.
+- Hold inside the block keeps +0.8 to +3.1 ps at FF over the specified
+  uncertainty, less than the 4 to 6 ps by which a parent's flat timing can
+  read hold inside a block worse than the block alone (sign-off command's
+  notes on this kit); not measured here (integration notes, What was not
+  done).
 - The SRAM cells in the hand-off GDS are empty, as the kit gives them.
 - The activity simulation reads the valid bits that drive the gate enables,
   so a wrong valid bit feeding both passes it; it covers the first reset
