@@ -77,16 +77,20 @@ Closed:
   `SIGNOFF PASS` (27 checks, recorded figures unchanged; run 21). B0 at 494350e, rebuilt from that A0 in
   run 18's clone: `SIGNOFF PASS` (28 checks, recorded figures unchanged; run 21). `make release-compare`:
   PASS, both revisions' final DEF and netlist equal to release 1.0's (run 21).
-- CI: `.ci/run` from clean clones of 494350e and d5185b1 (the grade's
-  recorded figures in) with an empty HOME, 11 passed, 0 failed each, in
-  31 min 44 s and 32 min 2 s beside other runs; the grade's steps (lock,
-  design and bench; synthesis; early run) took 4 min and 3 min 35 s. The
-  commits after d5185b1 change records, documents and the grade's ECO route
-  session (which CI does not run); `make docs` passes.
+- CI: `.ci/run` with an empty HOME and only the system's directories on
+  the `PATH` (Debian's `python3`), from clean clones: at fcfbfe2 it
+  installed docutils from Debian's package and passed, 11 passed, 0
+  failed, in 34 min 22 s; at 103db43, which runs A0's flow through global
+  placement and its early sign-off run in a lane of their own beside the
+  other steps, 11 passed, 0 failed, in 24 min 27 s (that lane 1,361 s and
+  106 s, the other lane 896 s), both beside the grade's detailed route of
+  run 22, the second at nice 10. The commits after 103db43 change records
+  and documents only; `make docs` passes.
   CI leaves out the grade's placement, tree, routes, ECO, own checks,
   netlist simulations and full sign-off run, which `make signoff-1200`
-  runs, and runs beyond the 20 minutes set for it, most of it in A0's
-  flow through global placement (18 min).
+  runs, and its two lanes still take longer than the 20 minutes set for
+  it: its lane waits on A0's flow through global placement, which took
+  1,090 s in the sequential CI at d5185b1 and 1,361 s at 103db43.
 
 Open:
 
