@@ -267,3 +267,13 @@ mode; hold is at FF. Area is cells and macros.
      - 0 (sign-off)
      - not measured
      - ``r21_b0_rebuild.rst``
+   * - 22
+     - 5304f05, from a clean clone
+     - speed grade by one ``make signoff-1200``: every stage as in run 20 (final DEF and netlist equal byte for byte); detailed route 0 violations in 1 h 13 min beside CI; routed ECO of 151 cells, one full reroute to 0 violations in 1 h 20 min, its report now giving sign-off's hold; every own check passes; ``SIGNOFF PASS`` (27 checks) in that one call, 263 min in all; ``--release`` ``SIGNOFF PASS`` (28 checks, 20 of 20 recorded figures equal)
+     - +7.4 (sign-off)
+     - 0 (sign-off)
+     - +3.1 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 10,233.4 (cells)
+     - ``r22_grade_single.rst``

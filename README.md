@@ -29,9 +29,10 @@ The release history is in [`CHANGES.rst`](CHANGES.rst), the run table in
 
 A0 and B0: sign-off's figures on run 9's layouts (A0 built at e70833b, B0
 at 889584f), repeated byte for byte by runs 11, 13, 14 and 21, whose
-`--record` left `runs/signoff.csv` unchanged. Grade: run 20, one `make
-signoff-1200` from a clean checkout of 494350e, signed off at 0bc626a
-(below). The last column says whether a figure is sign-off's or an own
+`--record` left `runs/signoff.csv` unchanged. Grade: run 20 (494350e,
+signed off at 0bc626a), repeated by run 22, one `make signoff-1200` from a
+clean checkout of 5304f05 that gave `SIGNOFF PASS` in that one call, with
+every figure equal (below). The last column says whether a figure is sign-off's or an own
 check's.
 
 | Target | Specification | A0 | B0 | `taipan_tex_1200` | Source |
@@ -58,16 +59,18 @@ check's.
 Closed:
 
 - The speed grade `taipan_tex_1200` (`signoff/taipan_tex_1200.toml`): run
-  20, one `make signoff-1200` from a clean checkout of 494350e, built,
-  routed and closed the layout, and its sign-off run passed every design
-  item; it failed only the open-item row of run 19's shift-mode slew miss,
-  which sign-off fails once nothing fails under it. With that row removed
-  (0bc626a, no stage input changed), `make signoff-1200` in the same clone
-  ran the own checks and sign-off again: `SIGNOFF PASS`, 27 checks; `signoff run
-  signoff/taipan_tex_1200.toml --release` in the same clone at 0bc626a:
-  `SIGNOFF PASS`, 28 checks, 20 of 20 recorded figures equal. Its views read
-  back (`make views-1200`, integration notes). Record:
-  `runs/r20_grade_clean.rst`, summaries and worst paths in `runs/g1200/`.
+  22, one `make signoff-1200 THREADS=10` from a clean checkout of 5304f05,
+  built the grade from the RTL and gave `SIGNOFF PASS` (27 checks) in 263
+  min; `signoff run signoff/taipan_tex_1200.toml --release` in the same
+  clone: `SIGNOFF PASS`, 28 checks, 20 of 20 recorded figures equal. Its
+  final DEF, netlist, layout picture, own-check reports and sign-off
+  figures equal run 20's, and its routed ECO's report now agrees with
+  sign-off (hold +3.06 ps at FF, setup +7.38 ps at SS). Run 20 (clean
+  checkout of 494350e) had built the same layout and passed at 0bc626a in
+  a second call, after its first failed only on run 19's stale open-item
+  row. Its views read back (`make views-1200` on run 20's layout,
+  integration notes). Records: `runs/r22_grade_single.rst`,
+  `runs/r20_grade_clean.rst`; summaries and worst paths in `runs/g1200/`.
 - A0 (`signoff/taipan_tex.toml`) and B0 (`signoff/taipan_tex_b0.toml`):
   `SIGNOFF PASS` in run 9 and again in runs 11, 13 and 14; release bars
   (`--release`) with 20 of 20 recorded figures each in run 14. Since
@@ -94,14 +97,12 @@ Closed:
 
 Open:
 
-- The grade's `SIGNOFF PASS` came from a second `make signoff-1200` in run
-  20's clean clone, after the first call failed only on the stale open-item
-  row; a single call from a clean checkout of 0bc626a or later has not
-  been run (about 4 h 40 min here).
 - Three control mutants survive the sign-off bench within its bars (17 of
   20 against 14); the activity simulation covers them (`make
   activity-faults`).
 - No crosstalk is analysed (Known weaknesses).
+- CI runs beyond the 20 minutes set for it: 24 min 27 s at 103db43 (CI,
+  above).
 
 
 ## Use
@@ -147,19 +148,12 @@ takes up to 32.5 GB. A stage reruns when its inputs' content changes;
 
 ## Known weaknesses
 
-- The grade's routed ECO reported -3.78 ps of hold at FF on `clk` in run
-  20, where sign-off gave +3.1 ps: its route session read the constraints
-  before the extraction, so the port budgets took another clock arrival. A
-  session on run 20's final database repeated -3.78 ps that way and gave
-  +3.06 ps with the constraints read again after the extraction, which the
-  route session now does for its report. The layout does not depend on it,
-  but the script is an input of the route stage's stamp, so a resumed
-  grade build routes the ECO again (1 h 14 min); no build has run with it.
 - The grade's routed ECO was meant to route only the nets that its edits
   touch, but the installed router still takes every net through track
   assignment and its first iteration, so it costs about a full detailed
   route (plan, Routed ECO). It now makes one full-route attempt by
-  default; laying only those nets needs B0's held special nets.
+  default (1 h 20 min in run 22); laying only those nets needs B0's held
+  special nets.
 - No crosstalk is analysed, by the flow or by sign-off. The grade keeps the
   tree builder's double spacing only on its 66 clock root nets of 20 µm or
   more; the 920 shorter ones route at default spacing, which took its
