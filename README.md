@@ -81,19 +81,16 @@ Closed:
   run 18's clone: `SIGNOFF PASS` (28 checks, recorded figures unchanged; run 21). `make release-compare`:
   PASS, both revisions' final DEF and netlist equal to release 1.0's (run 21).
 - CI: `.ci/run` with an empty HOME and only the system's directories on
-  the `PATH` (Debian's `python3`), from clean clones: at fcfbfe2 it
-  installed docutils from Debian's package and passed, 11 passed, 0
-  failed, in 34 min 22 s; at 103db43, which runs A0's flow through global
-  placement and its early sign-off run in a lane of their own beside the
-  other steps, 11 passed, 0 failed, in 24 min 27 s (that lane 1,361 s and
-  106 s, the other lane 896 s), both beside the grade's detailed route of
-  run 22, the second at nice 10. The commits after 103db43 change records
+  the `PATH` (Debian's `python3`), from clean clones. At ca80b41, alone on
+  the machine: 11 passed, 0 failed, in 19 min 4 s, its two lanes side by
+  side (A0's flow through global placement 1,039 s and its early sign-off
+  run 105 s; the other steps 717 s). At fcfbfe2, which installed docutils
+  from Debian's package: 11 passed, 0 failed, 34 min 22 s, one lane,
+  beside run 22's detailed route. The commits after ca80b41 change records
   and documents only; `make docs` passes.
   CI leaves out the grade's placement, tree, routes, ECO, own checks,
   netlist simulations and full sign-off run, which `make signoff-1200`
-  runs, and its two lanes still take longer than the 20 minutes set for
-  it: its lane waits on A0's flow through global placement, which took
-  1,090 s in the sequential CI at d5185b1 and 1,361 s at 103db43.
+  runs. Beside a detailed route (at 103db43, nice 10) it took 24 min 27 s.
 
 Open:
 
@@ -101,8 +98,6 @@ Open:
   20 against 14); the activity simulation covers them (`make
   activity-faults`).
 - No crosstalk is analysed (Known weaknesses).
-- CI runs beyond the 20 minutes set for it: 24 min 27 s at 103db43 (CI,
-  above).
 
 
 ## Use
