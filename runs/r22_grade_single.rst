@@ -7,9 +7,9 @@ with an empty build folder, from 22:27 on 27 Dec. 2026. Against run 20
 (494350e) its stage inputs differ only in the routed ECO's route session,
 which reads the constraints again after its extraction for its report
 (627a179); the open-item row of run 19's miss was already gone (0bc626a),
-so signoff/pending held no row. Beside it ran two CI runs (fcfbfe2 and
-103db43, the second at nice 10, in the detailed route) and, from the end
-of the GDS, the release run below.
+so signoff/pending held no row. Beside it ran two CI runs (fcfbfe2 during
+placement and the clock tree; 103db43 at nice 10 during the detailed
+route) and, from the end of the GDS, the release run below.
 
 Stages
 ------

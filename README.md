@@ -86,7 +86,7 @@ Closed:
   side (A0's flow through global placement 1,039 s and its early sign-off
   run 105 s; the other steps 717 s). At fcfbfe2, which installed docutils
   from Debian's package: 11 passed, 0 failed, 34 min 22 s, one lane,
-  beside run 22's detailed route. The commits after ca80b41 change records
+  beside run 22's placement and clock tree. The commits after ca80b41 change records
   and documents only; `make docs` passes.
   CI leaves out the grade's placement, tree, routes, ECO, own checks,
   netlist simulations and full sign-off run, which `make signoff-1200`
