@@ -269,6 +269,7 @@ module taipan_tex
   logic [2:0]   fill_word;
   logic         fill_hole_taken;
   logic         last_write;
+  logic         head_reissued;
 
   logic         stage5_valid;
   logic [1:0]   stage5_result_kind;
@@ -307,6 +308,7 @@ module taipan_tex
     .walker_busy          (walker_busy),
     .invalidate_pending   (invalidate_pending),
     .invalidate_done      (invalidate_done),
+    .head_reissued        (head_reissued),
     .walk_start           (walk_start),
     .walk_slot            (walk_slot),
     .walk_request         (walk_request),
@@ -372,6 +374,7 @@ module taipan_tex
     .stride_y             (stride_y),
     .stride_z             (stride_z),
     .invalidate_pending   (invalidate_pending),
+    .head_reissued        (head_reissued),
     .invalidate_done      (invalidate_done),
     .busy                 (walker_busy),
     .entry_empty          (entry_empty),

@@ -33,6 +33,7 @@ module tex_translate
   input  logic         walker_busy,
   input  logic         invalidate_pending,
   input  logic         invalidate_done,
+  output logic         head_reissued,       // a replay hole in translation, or no head
   output logic         walk_start,          // one cycle after the decision
   output logic [4:0]   walk_slot,
   output tex_request_t walk_request,
@@ -178,8 +179,14 @@ module tex_translate
   logic [TB_ENTRIES-1:0] equal;
   logic [30:0]           walk_key;
   logic                  walk_start_q;
+  logic                  fill_done;
 
   assign walk_key = head_key;
+
+  // The entry turns valid on the edge at which the last fill hole of its brick leaves translation,
+  // so the slot right behind that hole already hits it. That slot reads the pool one cycle after
+  // the hole's write.
+  assign fill_done = in_valid & (in_slot_kind == SLOT_FILL_HOLE) & (fill_word == 3'd7);
 
   for (genvar i = 0; i < TB_ENTRIES; i++) begin : g_entry
     logic        tag_clk;
@@ -213,7 +220,7 @@ module tex_translate
       end else if (entry_empty & (fill_slot == 5'(i))) begin
         pending_q[i] <= 1'b0;
         empty_q[i] <= 1'b1;
-      end else if (last_write & (pool_write_slot == 5'(i))) begin
+      end else if (fill_done & (fill_slot == 5'(i))) begin
         pending_q[i] <= 1'b0;
         valid_q[i] <= 1'b1;
       end
@@ -293,6 +300,10 @@ module tex_translate
   assign push_d = new_request & ~in_request.nan & ~hit;
   assign result_d = (new_request & (in_request.nan | hit)) | pop_d;
   assign fill_hole_taken = fill_hole;
+
+  // The walker holds an invalidate after a walk until the head has reissued once, so that the head
+  // can use the brick that its walk fetched. With the queue empty no head waits.
+  assign head_reissued = replay_hole | ~head_valid;
 
   always_comb begin
     if (request_nan) begin

@@ -18,6 +18,7 @@ module tex_walker
 
   // INVALIDATE
   input  logic         invalidate_pending,
+  input  logic         head_reissued,
   output logic         invalidate_done,
 
   output logic         busy,
@@ -452,11 +453,26 @@ module tex_walker
 
   // INVALIDATE
   // Only an idle walker takes an invalidate, and translation starts no walk while one is pending.
+  // After a walk the invalidate also waits for the head's reissue (or an empty queue), so that the
+  // head hits the entry of its own walk. Otherwise INVALIDATE written back to back clears every
+  // filled brick before its head comes back, and the head walks forever.
+  logic reissue_owed_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reissue_owed_q <= 1'b0;
+    end else if (last_write | entry_empty) begin
+      reissue_owed_q <= 1'b1;
+    end else if (head_reissued) begin
+      reissue_owed_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       invalidate_done <= 1'b0;
     end else begin
-      invalidate_done <= invalidate_pending & ~busy & ~invalidate_done;
+      invalidate_done <= invalidate_pending & ~busy & ~reissue_owed_q & ~invalidate_done;
     end
   end
 

@@ -53,6 +53,7 @@ set_max_transition 100 -clock_path [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM macros have a typical view only, so they carry 10% at every corner.
+# The SRAM macros have a typical view only, so their delay arcs carry 10% at every corner.
+# -cell_delay leaves their setup and hold checks at the view's 50 ps.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
