@@ -9,7 +9,7 @@ set chain_count $::env(SCAN_CHAINS)
 set dbu_um [[ord::get_db_tech] getDbUnitsPerMicron]
 
 proc clock_port_of {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
@@ -51,7 +51,7 @@ proc is_buffer {inst} {
 # Follows a scan_in net through the single-load buffers that port buffering left, to the net that the
 # first flop's SI takes.
 proc through_buffers {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     set loads [input_pins $net]
     if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
       return $net
@@ -75,8 +75,9 @@ proc scan_out_pin {bterm} {
 
 # The source of every logic pin, followed back through buffers, to show that the new chains leave the
 # logic as it was. Scan inputs and buffer inputs are left out.
+# The depth limits only stop a loop: placement's scan_en tree has been over 100 buffers deep.
 proc net_source {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       return ""
