@@ -51,8 +51,15 @@ puts "routed repair added [expr {[llength [[ord::get_db_block] getInsts]] - $bef
 global_connect
 detailed_placement
 check_placement -verbose
-tee -variable incremental_log [list global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $reports/grt_congestion.rpt]
+# The installed router's incremental route can stop with GRT-0228 on an edge usage of 65,534, an
+# underflow in its cost for nets with a non-default rule (A0's clock roots). The repaired placement is
+# then routed again whole, with the settings of the first route.
+if {[catch {tee -variable incremental_log [list global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $reports/grt_congestion.rpt]} message]} {
+  puts "incremental route stopped ($message), routing every net again"
+  tee -variable incremental_log [list global_route -congestion_iterations 100 \
+    -congestion_report_file $reports/grt_congestion.rpt -allow_congestion -verbose]
+}
 
 # The incremental route prints its own overflow table, which replaces the first one.
 set overflow -1
