@@ -31,6 +31,7 @@ type
   PipeCount: 0..PIPE_DEPTH;
   PoolCount: 0..POOL_DEPTH;
   Tally: 0..16;
+  WalkCount: 0..2;
 
   EntryState: enum { Invalid, Pending, Valid, Empty };
   TranslationEntry: record
@@ -122,9 +123,11 @@ var
 
   directory_present: array [Brick] of boolean;   -- fixed for a run
   invalidate_pending: boolean;
+  reissue_owed: boolean;   -- a walk has ended and no replay hole has reached translation since
   volume_enabled: array [Brick] of boolean;   -- each brick in its own volume
   outstanding: array [Request] of boolean;   -- accepted and not yet returned
   software_events: 0..1;                     -- one disable or reset allowed
+  head_walks: WalkCount;                     -- walks started by the current head
 
 -- CHANNELS
 procedure pipe_push(slot: Slot);
@@ -136,6 +139,9 @@ end;
 
 procedure pipe_pop();
 begin
+  if pipe[0].kind = ReplayHole then
+    reissue_owed := false;
+  end;
   for i := 0 to PIPE_DEPTH - 2 do
     if i + 1 < pipe_count then
       pipe[i] := pipe[i + 1];
@@ -203,6 +209,7 @@ begin
   queue_count := queue_count - 1;
   undefine queue[queue_count];
   replay_credits := replay_credits + 1;
+  head_walks := 0;
 end;
 
 procedure return_result_credit();
@@ -234,6 +241,22 @@ begin
   return pipe_count > 0 & pool_count < POOL_DEPTH;
 end;
 
+-- WALK END
+procedure walk_ends();
+begin
+  undefine walker;
+  walker.state := WalkerIdle;
+  walker.holding := false;
+  walker.hole_wanted := false;
+  reissue_owed := true;
+end;
+
+function final_write_queued(): boolean;
+begin
+  return walker.holding & walker.word = BRICK_WORDS - 1
+    & exists i: 0..POOL_DEPTH - 1 do i < pool_count & pool_stage[i].kind = PoolWrite end;
+end;
+
 -- RESET
 procedure reset_core();
 begin
@@ -263,12 +286,14 @@ begin
   cache_response.valid := false;
 
   invalidate_pending := false;
+  reissue_owed := false;
   for b: Brick do
     volume_enabled[b] := true;
   end;
   for r: Request do
     outstanding[r] := false;
   end;
+  head_walks := 0;
 end;
 
 procedure reset_memory_port();
@@ -353,6 +378,7 @@ ruleset entry: Entry do
   ==>
   begin
     if entries[entry].state = Valid then
+      cover "request behind the last fill hole hits" final_write_queued() & walker.victim = entry;
       send_gather(pipe[0].request, entry, pipe[0].brick);
     else
       cover "new request hits an empty brick" true;
@@ -438,6 +464,9 @@ ruleset victim: Entry do
     walker.victim := victim;
     walker.received := 0;
     walker.written := 0;
+    if head_walks < 2 then
+      head_walks := head_walks + 1;
+    end;
     cache_request.valid := true;
     cache_request.brick := queue[0].brick;
     return_result_credit();
@@ -457,11 +486,20 @@ begin
 end;
 
 -- TRANSLATION, FILL HOLE
+-- The entry turns valid as the last fill hole leaves translation, one step
+-- ahead of its pool write, so a slot behind it already hits. That slot reads
+-- the pool after the write because the pool stage keeps order.
 rule "fill hole passes translation"
   translation_ready() & pipe[0].kind = FillHole
 ==>
 var slot: PoolSlot;
 begin
+  if !walker.holding then
+    error "fill hole with no word to write";
+  end;
+  if walker.word = BRICK_WORDS - 1 then
+    entries[walker.victim].state := Valid;
+  end;
   undefine slot;
   slot.kind := PoolWrite;
   pool_push(slot);
@@ -504,7 +542,8 @@ begin
   if !walker.holding then
     error "fill hole with no word to write";
   end;
-  if entries[walker.victim].state != Pending | entries[walker.victim].tag != walker.brick then
+  if !(entries[walker.victim].state = Pending | (entries[walker.victim].state = Valid & walker.word = BRICK_WORDS - 1))
+     | entries[walker.victim].tag != walker.brick then
     error "pool write to a slot that is not pending for this brick";
   end;
   pool[walker.victim][walker.word] := walker.word_brick;
@@ -513,11 +552,7 @@ begin
   undefine walker.word_brick;
   walker.written := walker.written + 1;
   if walker.written = BRICK_WORDS then
-    entries[walker.victim].state := Valid;
-    undefine walker;
-    walker.state := WalkerIdle;
-    walker.holding := false;
-    walker.hole_wanted := false;
+    walk_ends();
   end;
   pool_pop();
 end;
@@ -566,10 +601,7 @@ begin
     walker.state := BrickIssue;
   else
     entries[walker.victim].state := Empty;
-    undefine walker;
-    walker.state := WalkerIdle;
-    walker.holding := false;
-    walker.hole_wanted := false;
+    walk_ends();
   end;
   undefine cache_response;
   cache_response.valid := false;
@@ -630,10 +662,7 @@ end;
         walker.state := BrickIssue;
       else
         entries[walker.victim].state := Empty;
-        undefine walker;
-        walker.state := WalkerIdle;
-        walker.holding := false;
-        walker.hole_wanted := false;
+        walk_ends();
       end;
     elsif walker.state = BrickWait & owed.kind = BrickData & owed.brick = walker.brick then
       walker.holding := true;
@@ -659,8 +688,11 @@ begin
   invalidate_pending := true;
 end;
 
+-- After a walk the invalidate also waits for the head's reissue, which then
+-- hits the entry of its own walk. Otherwise invalidates written back to back
+-- clear every brick before its head comes back.
 rule "invalidate takes effect"
-  invalidate_pending & walker.state = WalkerIdle
+  invalidate_pending & walker.state = WalkerIdle & !reissue_owed
 ==>
 begin
   for e: Entry do
@@ -671,6 +703,13 @@ begin
   end;
   cache_valid := false;
   invalidate_pending := false;
+end;
+
+rule "empty replay queue clears the walk end"
+  reissue_owed & queue_count = 0
+==>
+begin
+  reissue_owed := false;
 end;
 
 ruleset brick: Brick do
@@ -741,7 +780,8 @@ invariant "at most one pending entry, and only for the walk"
     entries[e].state = Pending ->
       (walker.state != WalkerIdle & walker.victim = e & entries[e].tag = walker.brick)
   end
-  & (walker.state != WalkerIdle -> entries[walker.victim].state = Pending);
+  & (walker.state != WalkerIdle ->
+      (entries[walker.victim].state = Pending | (entries[walker.victim].state = Valid & final_write_queued())));
 
 invariant "no two entries hold one brick"
   forall a: Entry do forall b: Entry do
@@ -752,7 +792,10 @@ invariant "no two entries hold one brick"
 invariant "a valid entry's slot holds its brick"
   forall e: Entry do
     entries[e].state = Valid ->
-      forall w: Word do !isundefined(pool[e][w]) & pool[e][w] = entries[e].tag end
+      forall w: Word do
+        (!isundefined(pool[e][w]) & pool[e][w] = entries[e].tag)
+        | (final_write_queued() & walker.victim = e & walker.word = w)
+      end
   end;
 
 -- CREDITS
@@ -790,10 +833,19 @@ invariant "one word in the write registers at a time"
   (walker.hole_wanted -> walker.holding)
   & (walker.state != BrickWait -> !walker.holding);
 
+-- PROGRESS UNDER INVALIDATES
+-- Only the head walks, and only a walk evicts, so the head's second walk
+-- means an invalidate cleared its brick before it came back. Written back to
+-- back, invalidates would then keep the head from ever returning, which the
+-- liveness check below cannot see, because software may always stop writing.
+invariant "the head starts at most one walk"
+  head_walks <= 1;
+
 -- COVERAGE
 cover "replay queue full" queue_count = QUEUE_DEPTH;
 cover "result buffer full" result_count = RESULT_CREDITS;
 cover "invalidate waits for a walk" invalidate_pending & walker.state != WalkerIdle;
+cover "invalidate waits for the head's reissue" invalidate_pending & walker.state = WalkerIdle & reissue_owed;
 cover "fill hole and replay hole in flight" pipe_count = 2 & pipe[0].kind != NewRequest & pipe[1].kind != NewRequest & pipe[0].kind != pipe[1].kind;
 
 -- PROGRESS

@@ -28,6 +28,7 @@ type
   QueueCount: 0..QUEUE_DEPTH;
   CreditCount: 0..RESULT_CREDITS;
   Tally: 0..16;
+  WalkCount: 0..2;
 
   EntryState: enum { Invalid, Pending, Valid, Empty };
   TranslationEntry: record
@@ -104,9 +105,11 @@ type
 
     directory_present: array [Brick] of boolean;   -- fixed for a run
     invalidate_pending: boolean;
+    reissue_owed: boolean;   -- a walk has ended and no replay hole has reached translation since
     volume_enabled: array [Brick] of boolean;   -- each brick in its own volume
     outstanding: array [Request] of boolean;   -- accepted and not yet returned
     software_events: 0..1;                     -- one disable or reset allowed
+    head_walks: WalkCount;                     -- walks started by the current head
   end;
 
 var
@@ -140,9 +143,10 @@ end;
 
 -- Replay holes are made only while the walker is idle, so new requests keep
 -- flowing during a walk. Holes made before a walk start shows here pass empty.
+-- A pending invalidate does not stop them, since after a walk it waits for one.
 function replay_wanted(var now: Slice): boolean;
 begin
-  return now.queue_count > 0 & now.walker.state = WalkerIdle & !now.invalidate_pending & now.result_credits > 0;
+  return now.queue_count > 0 & now.walker.state = WalkerIdle & now.result_credits > 0;
 end;
 
 function request_ready(var now: Slice): boolean;
@@ -154,6 +158,11 @@ function head_starts_walk(var now: Slice): boolean;
 begin
   return now.addressed.kind = ReplayHole & now.queue_count > 0 & now.volume_enabled[now.queue[0].brick]
     & misses(now, now.queue[0].brick) & now.walker.state = WalkerIdle & !now.invalidate_pending;
+end;
+
+function final_write_queued(var now: Slice): boolean;
+begin
+  return now.translated.kind = PoolWrite & now.walker.word = BRICK_WORDS - 1;
 end;
 
 function directory_beat(var now: Slice): boolean;
@@ -188,12 +197,14 @@ begin
   slice.cache_valid := false;
 
   slice.invalidate_pending := false;
+  slice.reissue_owed := false;
   for b: Brick do
     slice.volume_enabled[b] := true;
   end;
   for r: Request do
     slice.outstanding[r] := false;
   end;
+  slice.head_walks := 0;
 end;
 
 procedure reset_memory_port();
@@ -269,6 +280,7 @@ begin
   end;
   slice.queue_count := slice.queue_count - 1;
   undefine slice.queue[slice.queue_count];
+  slice.head_walks := 0;
 end;
 
 -- CYCLE
@@ -278,10 +290,12 @@ var
   credits_back: 0..4;
   replay_back: 0..4;
   head: Queued;
+  walk_ended: boolean;
 begin
   now := slice;
   credits_back := 0;
   replay_back := 0;
+  walk_ended := false;
 
   -- result port
   if result_ready & now.result_count > 0 then
@@ -311,7 +325,8 @@ begin
     if !now.walker.holding then
       error "fill hole with no word to write";
     end;
-    if now.entries[now.walker.victim].state != Pending | now.entries[now.walker.victim].tag != now.walker.brick then
+    if !(now.entries[now.walker.victim].state = Pending | (now.entries[now.walker.victim].state = Valid & final_write_queued(now)))
+       | now.entries[now.walker.victim].tag != now.walker.brick then
       error "pool write to a slot that is not pending for this brick";
     end;
     slice.pool[now.walker.victim][now.walker.word] := now.walker.word_brick;
@@ -320,8 +335,8 @@ begin
     undefine slice.walker.word_brick;
     slice.walker.written := now.walker.written + 1;
     if now.walker.written + 1 = BRICK_WORDS then
-      slice.entries[now.walker.victim].state := Valid;
       walker_done();
+      walk_ended := true;
     end;
   else
   end;
@@ -331,6 +346,14 @@ begin
   slice.translated.kind := PoolIdle;
   switch now.addressed.kind
   case FillHole:
+    -- The entry turns valid as its last fill hole leaves translation, so the
+    -- slot right behind it hits and reads the pool one cycle after the write.
+    if !now.walker.holding then
+      error "fill hole with no word to write";
+    end;
+    if now.walker.word = BRICK_WORDS - 1 then
+      slice.entries[now.walker.victim].state := Valid;
+    end;
     slice.translated.kind := PoolWrite;
   case NewRequest:
     if now.addressed.nan then
@@ -345,6 +368,7 @@ begin
       for e: Entry do
         if holds(now, e, now.addressed.brick) then
           if now.entries[e].state = Valid then
+            cover "request behind the last fill hole hits" final_write_queued(now) & e = now.walker.victim;
             slice.translated.kind := Gather;
             slice.translated.entry := e;
             slice.translated.brick := now.addressed.brick;
@@ -370,8 +394,8 @@ begin
         replay_back := replay_back + 1;
       elsif misses(now, head.brick) then
         -- Any miss of the head starts a walk while the walker is idle and no
-        -- invalidate waits, because an invalidate can clear the head's brick
-        -- after its own walk has ended.
+        -- invalidate waits, not only its first, because the first can find the
+        -- walker busy or an invalidate waiting and then passes empty.
         cover "head misses while the walker is busy" now.walker.state != WalkerIdle;
         cover "head misses while an invalidate waits" now.invalidate_pending;
         if head_starts_walk(now) then
@@ -385,6 +409,9 @@ begin
           slice.walker.victim := victim;
           slice.walker.received := 0;
           slice.walker.written := 0;
+          if now.head_walks < 2 then
+            slice.head_walks := now.head_walks + 1;
+          end;
         end;
         credits_back := credits_back + 1;
       elsif hits_pending(now, head.brick) then
@@ -446,6 +473,7 @@ begin
     else
       slice.entries[now.walker.victim].state := Empty;
       walker_done();
+      walk_ended := true;
     end;
   case DirectoryIssue:
     if port_free(now) then
@@ -493,6 +521,7 @@ begin
       else
         slice.entries[now.walker.victim].state := Empty;
         walker_done();
+        walk_ended := true;
       end;
     elsif now.walker.state = BrickWait & now.owed.kind = BrickData & now.owed.brick = now.walker.brick then
       slice.walker.holding := true;
@@ -509,8 +538,18 @@ begin
     end;
   end;
 
+  -- walk end and the head's reissue
+  if walk_ended then
+    slice.reissue_owed := true;
+  elsif now.addressed.kind = ReplayHole | now.queue_count = 0 then
+    slice.reissue_owed := false;
+  end;
+
   -- invalidate
-  if now.invalidate_pending & now.walker.state = WalkerIdle then
+  -- After a walk the invalidate also waits for the head's reissue, which then
+  -- hits the entry of its own walk. Otherwise invalidates written back to back
+  -- clear every brick before its head comes back.
+  if now.invalidate_pending & now.walker.state = WalkerIdle & !now.reissue_owed then
     for e: Entry do
       if now.entries[e].state != Pending then
         slice.entries[e].state := Invalid;
@@ -662,7 +701,9 @@ invariant "at most one pending entry, and only for the walk"
     slice.entries[e].state = Pending ->
       (slice.walker.state != WalkerIdle & slice.walker.victim = e & slice.entries[e].tag = slice.walker.brick)
   end
-  & (slice.walker.state != WalkerIdle -> slice.entries[slice.walker.victim].state = Pending);
+  & (slice.walker.state != WalkerIdle ->
+      (slice.entries[slice.walker.victim].state = Pending
+       | (slice.entries[slice.walker.victim].state = Valid & final_write_queued(slice))));
 
 invariant "no two entries hold one brick"
   forall a: Entry do forall b: Entry do
@@ -674,7 +715,10 @@ invariant "no two entries hold one brick"
 invariant "a valid entry's slot holds its brick"
   forall e: Entry do
     slice.entries[e].state = Valid ->
-      forall w: Word do !isundefined(slice.pool[e][w]) & slice.pool[e][w] = slice.entries[e].tag end
+      forall w: Word do
+        (!isundefined(slice.pool[e][w]) & slice.pool[e][w] = slice.entries[e].tag)
+        | (final_write_queued(slice) & slice.walker.victim = e & slice.walker.word = w)
+      end
   end;
 
 -- CREDITS AND HOLES
@@ -717,10 +761,20 @@ invariant "one fill hole for each word held"
   fill_holes_in_flight() = ((slice.walker.holding & !slice.walker.hole_wanted) ? 1 : 0)
   & (slice.walker.hole_wanted -> slice.walker.holding);
 
+-- PROGRESS UNDER INVALIDATES
+-- Only the head walks, and only a walk evicts, so the head's second walk
+-- means an invalidate cleared its brick before it came back. Written back to
+-- back, invalidates would then keep the head from ever returning, which the
+-- liveness check below cannot see, because software may always stop writing.
+invariant "the head starts at most one walk"
+  slice.head_walks <= 1;
+
 -- COVERAGE
 cover "replay queue full" slice.queue_count = QUEUE_DEPTH;
 cover "result buffer full" slice.result_count = RESULT_CREDITS;
 cover "invalidate waits for a walk" slice.invalidate_pending & slice.walker.state != WalkerIdle;
+cover "invalidate waits for the head's reissue"
+  slice.invalidate_pending & slice.walker.state = WalkerIdle & slice.reissue_owed;
 cover "replay holes back to back" slice.admitted.kind = ReplayHole & slice.addressed.kind = ReplayHole;
 
 -- PROGRESS
