@@ -72,7 +72,9 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=invalidate"
+      "+test=invalidate",
+      "+test=invalidate_repeat",
+      "+test=fill_edge"
     ]
   },
   "spec": "doc/plan.rst",

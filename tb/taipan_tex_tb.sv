@@ -2021,6 +2021,449 @@ module taipan_tex_tb;
     check_counters("after the invalidate sweep", counter);
   endtask
 
+  // GRID VOLUME
+  // Volume 0 is 300 voxels a side with every directory entry PRESENT. All voxels of a stored brick hold
+  // one FP16 value of its own, so every sample of that brick returns the value whatever its weights.
+  localparam int          MEMORY_BEATS = 1 << 18;
+  localparam int          GRID_SIZE = 300;
+  localparam int          GRID_BRICKS = 43;             // floor((300 - 1) / 7) + 1 per axis
+  localparam int          GRID_SLOTS = 512;             // stored bricks, shared out over the directory
+  localparam logic [39:0] GRID_DIRECTORY = 40'h00_0000_0000;
+  localparam logic [39:0] GRID_STORE = 40'h00_0010_0000;
+
+  function automatic logic [30:0] grid_key(input int x, input int y, input int z);
+    return {4'd0, 9'(z), 9'(y), 9'(x)};
+  endfunction
+
+  function automatic int grid_slot(input logic [30:0] key);
+    return (int'(key[8:0]) + GRID_BRICKS * int'(key[17:9]) + GRID_BRICKS * GRID_BRICKS * int'(key[26:18])) % GRID_SLOTS;
+  endfunction
+
+  function automatic logic [39:0] grid_brick_address(input logic [30:0] key);
+    return GRID_STORE + 40'(1024 * grid_slot(key));
+  endfunction
+
+  // 1.0 plus the slot number in the mantissa, exact in FP16 and in FP32
+  function automatic logic [15:0] grid_voxel(input int slot);
+    return 16'h3C00 + 16'(slot);
+  endfunction
+
+  function automatic logic [31:0] grid_sample(input logic [30:0] key);
+    return 32'h3F80_0000 + (32'(grid_slot(key)) << 13);
+  endfunction
+
+  function automatic logic [39:0] grid_line_address(input logic [30:0] key);
+    return {directory_address(key)[39:4], 4'b0000};
+  endfunction
+
+  task automatic configure_grid();
+    logic [30:0] key;
+
+    case_name = "grid";
+    for (int axis = 0; axis < 3; axis++) begin
+      write_register(12'(4 * axis), 32'(GRID_SIZE));
+    end
+    write_register(12'h010, GRID_DIRECTORY[31:0]);
+    write_register(12'h014, {24'd0, GRID_DIRECTORY[39:32]});
+    write_register(12'h018, 32'(4 * GRID_BRICKS));
+    write_register(12'h01C, 32'(4 * GRID_BRICKS * GRID_BRICKS));
+    write_register(12'h00C, 32'd1);
+    write_register(CONTROL, 32'd1);
+
+    for (int i = 0; i < MEMORY_BEATS; i++) begin
+      u_memory.image[i] = '0;
+    end
+
+    // Flat loops, since Verilator unrolls short nested loops and would emit every iteration.
+    for (int beat = 0; beat < 64 * GRID_SLOTS; beat++) begin
+      u_memory.image[int'(GRID_STORE[21:4]) + beat] = {8{grid_voxel(beat / 64)}};
+    end
+    for (int brick = 0; brick < GRID_BRICKS * GRID_BRICKS * GRID_BRICKS; brick++) begin
+      key = grid_key(brick % GRID_BRICKS, (brick / GRID_BRICKS) % GRID_BRICKS, brick / (GRID_BRICKS * GRID_BRICKS));
+      set_directory_entry(key, PRESENT | 32'(grid_brick_address(key) >> 10));
+    end
+  endtask
+
+  // Coordinate whose voxel is 7 * brick + offset with the given weight on an axis of GRID_SIZE voxels.
+  function automatic logic [31:0] grid_coordinate(input int brick, input int offset, input int weight);
+    longint position;
+    longint fraction;
+    int     top;
+
+    position = longint'(7 * brick + offset) * 256 + longint'(weight);
+    fraction = (position * 65536 + longint'(GRID_SIZE - 2)) / longint'(GRID_SIZE - 1);
+    if (fraction == 0) begin
+      return 32'd0;
+    end
+    top = 23;
+    while (fraction < (longint'(1) << top)) begin
+      top--;
+    end
+    return {1'b0, 8'(103 + top), 23'(fraction << (23 - top))};
+  endfunction
+
+  function automatic request_t grid_item(input logic [30:0] key, input bit timed);
+    request_t     item;
+    logic [127:0] data;
+
+    data = '0;
+    for (int axis = 0; axis < 3; axis++) begin
+      data[32 * axis +: 32] = grid_coordinate(int'(key[9 * axis +: 9]), $urandom_range(6, 0), $urandom_range(255, 0));
+    end
+    data[99:96] = key[30:27];
+    if (request_brick(data) != key) begin
+      fail($sformatf("grid request %h lands in brick %h, not %h", data, request_brick(data), key));
+    end
+    item.data = data;
+    item.expected = (directory_entry(key) & PRESENT) != 0 ? grid_sample(key) : 32'h0000_0000;
+    item.alternative = '0;
+    item.has_alternative = 1'b0;
+    item.timed = timed;
+    item.index = '0;
+    return item;
+  endfunction
+
+  // MEMORY REQUESTS FOR ONE BRICK
+  logic [39:0] watch_brick = '0;
+  logic [39:0] watch_line = '0;
+  int          watch_brick_requests = 0;
+  int          watch_line_requests = 0;
+  longint      last_fill_edge = 0;
+
+  always @(posedge clk) begin
+    if (fill_valid && fill_ready) begin
+      last_fill_edge = cycle;
+    end
+    if (mem_valid && mem_ready && mem_data[47:40] == 8'd64 && mem_data[39:0] == watch_brick) begin
+      watch_brick_requests++;
+    end
+    if (mem_valid && mem_ready && mem_data[47:40] == 8'd1 && mem_data[39:0] == watch_line) begin
+      watch_line_requests++;
+    end
+  end
+
+  // RESULT ORDER
+  longint result_rank [65536];
+  longint result_edge [65536];
+  longint results_ranked = 0;
+
+  always @(posedge clk) begin
+    if (checks_on && res_valid && res_ready) begin
+      results_ranked++;
+      result_rank[res_data[47:32]] = results_ranked;
+      result_edge[res_data[47:32]] = cycle;
+    end
+  end
+
+  // RUN: INVALIDATE REPEAT
+  localparam int REPEAT_CASE_CYCLES = 20000;
+  localparam int REPEAT_MIN_COMPLETED = 2;
+  localparam int REPEAT_LEADS = 32;
+
+  // One miss while software writes INVALIDATE again as soon as it reads 0. The walk that the head
+  // starts must serve it, so its brick and its directory line are fetched at most once.
+  task automatic repeat_case(input string what, input logic [30:0] key, input int latency, input int lead,
+                             input int minimum_completed, output int completed);
+    logic [31:0] counter [8];
+    logic [31:0] data;
+    longint      start;
+    longint      bricks_before;
+    longint      written_edge;
+    int          written;
+    int          straddled;
+    bit          present;
+
+    present = (directory_entry(key) & PRESENT) != 0;
+    invalidate();
+    memory_timing(latency, latency, 100, 100);
+    clear_counters();
+    watch_brick = grid_brick_address(key);
+    watch_line = grid_line_address(key);
+    watch_brick_requests = 0;
+    watch_line_requests = 0;
+    bricks_before = u_memory.brick_requests;
+    request_queue.push_back(grid_item(key, 1'b0));
+    while (outstanding == 0) begin
+      @(posedge clk);
+    end
+    start = cycle;
+    repeat (lead) @(posedge clk);
+
+    // invalidate loop
+    completed = 0;
+    written = 0;
+    straddled = 0;
+    while (outstanding > 0) begin
+      write_register(CONTROL, 32'd3);
+      written_edge = cycle;
+      written++;
+      do begin
+        read_register(CONTROL, data);
+        if (watch_brick_requests > 1 || watch_line_requests > 1 || (!present && u_memory.brick_requests != bricks_before)) begin
+          fail($sformatf("%s: %0d brick fetches, %0d directory line fetches and %0d other brick fetches for one request, %0d invalidates completed meanwhile",
+                         what, watch_brick_requests, watch_line_requests,
+                         u_memory.brick_requests - bricks_before - longint'(watch_brick_requests), completed));
+        end
+        if (cycle - start > REPEAT_CASE_CYCLES) begin
+          fail($sformatf("%s: no result after %0d cycles, %0d invalidates written and %0d completed", what, cycle - start, written,
+                         completed));
+        end
+      end while (data[1]);
+      if (outstanding > 0) begin
+        completed++;
+      end
+
+      // Only the walk fills, so an invalidate written before a later fill beat was pending as the walk ended.
+      if (last_fill_edge > written_edge) begin
+        straddled++;
+      end
+    end
+    $display("%s: result after %0d cycles, %0d invalidates written, %0d completed with the request outstanding, %0d pending at the walk's last fill beat",
+             what, cycle - start, written, completed, straddled);
+
+    wait_quiet();
+    check_counters(what, counter);
+    if (counter[MISSES] != 1 || counter[WALKS] != 1 || counter[RESULTS] != 1 || counter[BRICKS_FILLED] != 32'(present)) begin
+      fail($sformatf("%s: misses %0d walks %0d results %0d bricks %0d", what, counter[MISSES], counter[WALKS], counter[RESULTS],
+                     counter[BRICKS_FILLED]));
+    end
+    if (watch_brick_requests != int'(present) || watch_line_requests > 1) begin
+      fail($sformatf("%s: brick fetched %0d times, directory line %0d times", what, watch_brick_requests, watch_line_requests));
+    end
+    if (completed < minimum_completed || straddled == 0) begin
+      fail($sformatf("%s: %0d invalidates completed while the request was outstanding, %0d pending at the walk's last fill beat", what,
+                     completed, straddled));
+    end
+  endtask
+
+  task automatic run_invalidate_repeat();
+    int          latencies [8] = '{0, 1, 2, 5, 9, 14, 20, 300};
+    int          empty_latencies [3] = '{0, 6, 20};
+    logic [30:0] key;
+    logic [31:0] entry;
+    int          completed;
+    int          total;
+
+    reset_both();
+    configure_grid();
+    total = 0;
+    foreach (latencies[i]) begin
+      repeat_case($sformatf("invalidate repeat, latency %0d", latencies[i]), grid_key(20 + i, 5, 7), latencies[i], 0,
+                  REPEAT_MIN_COMPLETED, completed);
+      total += completed;
+    end
+
+    // walk that ends on an empty entry
+    foreach (empty_latencies[i]) begin
+      key = grid_key(30 + 4 * i, 9, 3);
+      entry = directory_entry(key);
+      set_directory_entry(key, entry & ~PRESENT);
+      repeat_case($sformatf("invalidate repeat, empty entry, latency %0d", empty_latencies[i]), key, empty_latencies[i], 0,
+                  REPEAT_MIN_COMPLETED, completed);
+      set_directory_entry(key, entry);
+      total += completed;
+    end
+
+    // The first write is delayed cycle by cycle, so that it lands on each axi_clk edge around the
+    // walk's start. One that lands with the start waits for the walk and the head's reissue, so the
+    // request may return before any invalidate completes.
+    for (int lead = 0; lead < REPEAT_LEADS; lead++) begin
+      repeat_case($sformatf("invalidate repeat, first write %0d cycles after the handshake", lead), grid_key(lead, 21, 13), 0,
+                  lead, 0, completed);
+      total += completed;
+    end
+    $display("invalidate repeat: %0d invalidates completed with a request outstanding in %0d cases", total,
+             $size(latencies) + $size(empty_latencies) + REPEAT_LEADS);
+  endtask
+
+  // RUN: FILL EDGE
+  // Edge F is the first edge after the 64th beat of brick X at which req_ready is low, the slot of the
+  // brick's last fill hole. Requests to X accepted at F + 1 and F + 2 must hit.
+  localparam int EDGE_IDLE = 0;
+  localparam int EDGE_ARMED = 1;                // waiting for the brick request
+  localparam int EDGE_BEATS = 2;
+  localparam int EDGE_SEEK = 3;                 // all 64 beats in, looking for F
+  localparam int EDGE_AFTER = 4;
+  localparam int EDGE_DONE = 5;
+  localparam int EDGE_TARGET_BEAT = 48;         // requests to X are offered from this beat on
+  localparam int EDGE_TARGET_TAIL = 16;         // and up to this many edges after F
+
+  int          edge_phase = EDGE_IDLE;
+  logic [30:0] edge_brick = '0;
+  logic [39:0] edge_address = '0;
+  int          edge_beats = 0;
+  longint      edge_last_beat = 0;
+  longint      edge_fill = 0;
+  logic [15:0] edge_tag [4];                    // last other request before F + 1, F + 1, F + 2, the next one
+  logic [15:0] edge_other_tag = '0;
+  bit          stream_on = 1'b0;
+  bit          stream_target = 1'b0;
+  bit          stream_miss = 1'b0;
+  logic [30:0] stream_resident [8];
+  int          stream_next = 0;
+
+  always @(posedge clk) begin
+    bit handshake;
+    bit to_target;
+
+    handshake = req_valid && req_ready;
+    to_target = handshake && !request_nan(req_data) && request_brick(req_data) == edge_brick;
+    case (edge_phase)
+      EDGE_ARMED: begin
+        if (mem_valid && mem_ready && mem_data[47:40] == 8'd64 && mem_data[39:0] == edge_address) begin
+          edge_beats = 0;
+          edge_phase = EDGE_BEATS;
+        end
+      end
+      EDGE_BEATS: begin
+        if (fill_valid && fill_ready) begin
+          edge_beats++;
+          if (edge_beats == EDGE_TARGET_BEAT) begin
+            stream_target = 1'b1;
+          end
+          if (edge_beats == 64) begin
+            edge_last_beat = cycle;
+            edge_phase = EDGE_SEEK;
+          end
+        end
+      end
+      EDGE_SEEK: begin
+        if (!req_ready) begin
+          edge_fill = cycle;
+          edge_phase = EDGE_AFTER;
+        end
+      end
+      EDGE_AFTER: begin
+        if (cycle <= edge_fill + 2) begin
+          if (!to_target) begin
+            fail($sformatf("fill edge: no request to brick %h accepted at F + %0d (req_valid %b, req_ready %b)", edge_brick,
+                           cycle - edge_fill, req_valid, req_ready));
+          end
+          edge_tag[cycle - edge_fill] = req_data[115:100];
+          if (cycle == edge_fill + 1) begin
+            edge_tag[0] = edge_other_tag;
+          end
+        end else if (handshake) begin
+          edge_tag[3] = req_data[115:100];
+          edge_phase = EDGE_DONE;
+        end
+      end
+      default: begin
+      end
+    endcase
+    if (handshake && !to_target) begin
+      edge_other_tag = req_data[115:100];
+    end
+  end
+
+  // Keeps a few requests ahead of the driver, so that a change of target shows within a few cycles.
+  always @(posedge clk) begin
+    if (stream_on) begin
+      while (request_queue.size() < 3) begin
+        if (stream_miss) begin
+          request_queue.push_back(grid_item(edge_brick, 1'b0));
+          stream_miss = 1'b0;
+        end else if (stream_target) begin
+          request_queue.push_back(grid_item(edge_brick, 1'b0));
+        end else begin
+          request_queue.push_back(grid_item(stream_resident[stream_next % 8], 1'b1));
+          stream_next++;
+        end
+      end
+    end
+  end
+
+  task automatic fill_edge_case(input string what, input logic [30:0] brick, output int latency_first, output int latency_second);
+    int waited;
+
+    edge_brick = brick;
+    edge_address = grid_brick_address(brick);
+    edge_phase = EDGE_ARMED;
+    stream_miss = 1'b1;
+    waited = 0;
+    while (edge_phase != EDGE_DONE) begin
+      @(posedge clk);
+      if (++waited > 20000) begin
+        fail($sformatf("%s: fill of brick %h stuck in phase %0d after %0d beats", what, brick, edge_phase, edge_beats));
+      end
+    end
+    while (cycle < edge_fill + EDGE_TARGET_TAIL) begin
+      @(posedge clk);
+    end
+    stream_target = 1'b0;
+
+    waited = 0;
+    while (tag_state[edge_tag[0]] == TAG_OUT || tag_state[edge_tag[1]] == TAG_OUT || tag_state[edge_tag[2]] == TAG_OUT
+           || tag_state[edge_tag[3]] == TAG_OUT) begin
+      @(posedge clk);
+      if (++waited > 5000) begin
+        fail($sformatf("%s: results around F still outstanding after 5000 cycles", what));
+      end
+    end
+    latency_first = int'(result_edge[edge_tag[1]] - tag_cycle[edge_tag[1]]);
+    latency_second = int'(result_edge[edge_tag[2]] - tag_cycle[edge_tag[2]]);
+    $display("%s: F %0d edges after the 64th beat, results at F + 1 and F + 2 after %0d and %0d cycles", what,
+             edge_fill - edge_last_beat, latency_first, latency_second);
+    if (result_rank[edge_tag[1]] < result_rank[edge_tag[0]]) begin
+      fail($sformatf("%s: the request at F + 1 (tag %0d) returned ahead of the hit accepted before it (tag %0d)", what, edge_tag[1],
+                     edge_tag[0]));
+    end
+    if (result_rank[edge_tag[2]] < result_rank[edge_tag[1]]) begin
+      fail($sformatf("%s: the request at F + 1 (tag %0d) returned after the one at F + 2 (tag %0d), so it missed", what, edge_tag[1],
+                     edge_tag[2]));
+    end
+    if (result_rank[edge_tag[3]] < result_rank[edge_tag[2]]) begin
+      fail($sformatf("%s: the request at F + 2 (tag %0d) returned after the next one (tag %0d), so it missed", what, edge_tag[2],
+                     edge_tag[3]));
+    end
+    if (latency_first > HIT_LATENCY_LIMIT || latency_second > HIT_LATENCY_LIMIT) begin
+      fail($sformatf("%s: results at F + 1 and F + 2 took %0d and %0d cycles", what, latency_first, latency_second));
+    end
+  endtask
+
+  task automatic run_fill_edge();
+    logic [31:0] counter [8];
+    int          timing [8][2] = '{'{0, 100}, '{1, 100}, '{4, 100}, '{17, 100}, '{0, 60}, '{1, 60}, '{4, 60}, '{17, 60}};
+    int          fills_per_timing = 3;
+    int          latency_first;
+    int          latency_second;
+    int          worst;
+    int          fills;
+    string       what;
+
+    reset_both();
+    configure_grid();
+    foreach (stream_resident[i]) begin
+      stream_resident[i] = grid_key(i, 0, 0);
+    end
+    worst = 0;
+    fills = 0;
+    foreach (timing[variant]) begin
+      invalidate();
+      memory_timing(timing[variant][0], timing[variant][0], timing[variant][1], 100);
+      foreach (stream_resident[i]) begin
+        request_queue.push_back(grid_item(stream_resident[i], 1'b0));
+      end
+      wait_quiet();
+      clear_counters();
+      stream_on = 1'b1;
+      for (int i = 0; i < fills_per_timing; i++) begin
+        what = $sformatf("fill edge, latency %0d, beats %0d%%, fill %0d", timing[variant][0], timing[variant][1], i);
+        fill_edge_case(what, grid_key(8 + fills_per_timing * variant + i, 11, 4), latency_first, latency_second);
+        worst = latency_first > worst ? latency_first : worst;
+        worst = latency_second > worst ? latency_second : worst;
+        fills++;
+      end
+      stream_on = 1'b0;
+      wait_quiet();
+      check_counters($sformatf("fill edge, latency %0d, beats %0d%%", timing[variant][0], timing[variant][1]), counter);
+      if (counter[WALKS] != 32'(fills_per_timing) || counter[BRICKS_FILLED] != 32'(fills_per_timing)) begin
+        fail($sformatf("fill edge: %0d walks and %0d bricks for %0d fills", counter[WALKS], counter[BRICKS_FILLED], fills_per_timing));
+      end
+    end
+    $display("fill edge: %0d fills, worst result latency at F + 1 and F + 2 %0d cycles", fills, worst);
+  endtask
+
   // WATCHDOG
   initial begin
     longint limit;
@@ -2056,16 +2499,18 @@ module taipan_tex_tb;
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
 
     case (test)
-      "workload":     run_workload();
-      "misses":       run_misses();
-      "cases":        run_cases();
-      "replay":       run_replay();
-      "backpressure": run_backpressure();
-      "reset_core":   run_reset_core();
-      "reset_axi":    run_reset_axi();
-      "reset_both":   run_reset_both();
-      "invalidate":   run_invalidate();
-      default:        fail($sformatf("unknown test %s", test));
+      "workload":          run_workload();
+      "misses":            run_misses();
+      "cases":             run_cases();
+      "replay":            run_replay();
+      "backpressure":      run_backpressure();
+      "reset_core":        run_reset_core();
+      "reset_axi":         run_reset_axi();
+      "reset_both":        run_reset_both();
+      "invalidate":        run_invalidate();
+      "invalidate_repeat": run_invalidate_repeat();
+      "fill_edge":         run_fill_edge();
+      default:             fail($sformatf("unknown test %s", test));
     endcase
 
     wait_quiet();
