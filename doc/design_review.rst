@@ -137,12 +137,15 @@ The plan carries every fix below.
        miss started a walk, so no walk starts and the replay queue hangs.
      - serious
      - Any reissue miss of the head starts a walk when none is in progress
-       and no invalidate is pending.
-     - bench run invalidate (invalidate swept from 8 cycles before to 32 after the last beat); both Murphi models
+       and no invalidate is pending. After a walk an invalidate also waits
+       until the head has reissued, so the head uses the entry of its own
+       walk and returns after that one walk, however often INVALIDATE is
+       written.
+     - bench runs invalidate (invalidate swept from 8 cycles before to 32 after the last beat) and invalidate_repeat (INVALIDATE written back to back); both Murphi models (a head starts at most one walk)
    * - Software writes INVALIDATE after changing a descriptor, but the
-       invalidate waits for the walker, and software cannot tell when it has
-       taken effect. A request sent too early uses an old directory entry or
-       brick.
+       invalidate waits for the walker and for the head's reissue after a
+       walk, and software cannot tell when it has taken effect. A request
+       sent too early uses an old directory entry or brick.
      - serious
      - CONTROL.INVALIDATE reads 1 until every entry and walk-cache line has
        been cleared, and software polls it.
@@ -297,3 +300,97 @@ the rule off every net. The plan carries the fix below.
      - As above, the long nets keep their spacing. Crosstalk stays
        unmeasured and is listed among the known weaknesses.
      - none (no crosstalk check in the flow or the sign-off)
+
+Replay path rules of commit 9ff2f9e
+-----------------------------------
+
+Commit 9ff2f9e changes two rules of the replay path. An entry turns valid on
+the edge at which the last fill hole of its brick leaves translation, so the
+slot right behind that hole hits. After a walk ends, with its entry valid or
+found empty, an invalidate waits until a replay hole has reached translation
+or the replay queue is empty, so the head that started the walk uses the entry
+of its own walk. The two rules were reviewed against the plan and the
+interface specification by working concrete cases through them. The faults
+found are in the documents. The plan and the interface specification carry
+every fix below except the last, which waits for the layouts of the changed
+RTL.
+
+Cases worked and found sound: pool read after write for the slot behind the
+last hole, the slot one ahead of it, the 22-cycle bound, throughput with
+fills, invalidates written at each edge around a walk's end, a walk ending on
+an empty entry, the head leaving as quiet NaN during its walk with another
+request queued, core and AXI resets mid-walk or mid-wait, a full replay queue,
+exhausted result credits with ``res_ready`` low, two misses to one brick,
+eviction of the entry just filled, and INVALIDATE read during the wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 9 35 18
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - An INVALIDATE write lands on the edge at which a walk start is
+       registered, and the plan did not say which wins. Taken in the next
+       cycle, the invalidate would clear the victim's entry just after it
+       turns pending, while the walk goes on, and the head would walk a
+       second time.
+     - spec ambiguity
+     - The plan (Invalidate) states that a walk is in progress from the edge
+       at which its start is registered, and that the walker takes no
+       invalidate while a start is registered. Such an invalidate waits for
+       that walk and for the head's reissue.
+     - bench run invalidate_repeat (its first write delayed cycle by cycle
+       over 32 cycles after the request's handshake, so that it lands on each
+       ``axi_clk`` edge around the walk's start, with the brick fetched once
+       in every case); the walker's busy term, which counts a registered
+       start
+   * - The first rule was stated only in the plan's cycle terms. A bench
+       written from the interface specification could not tell which request
+       to a freshly filled brick is the first that must hit, so it could not
+       check that the slot right behind the last hole hits.
+     - spec ambiguity
+     - The interface specification (Request and result) states that the
+       last fill hole takes an edge with ``req_ready`` low after the brick's
+       last beat, and that a request accepted at a later edge hits. It gives
+       no fixed latency from beat to hole, since that depends on the
+       walker's guard and the timing of the words.
+     - bench run fill_edge
+   * - The head leaves the queue as quiet NaN during its walk (its volume
+       made unusable), and the queue is then empty. The interface row for an
+       invalidate during a walk and the plan's progress statement under
+       Replay holes said the invalidate waits for the head's reissue, which
+       never comes, while the CONTROL text takes it once the queue is empty.
+     - document inconsistency
+     - Both statements now give the empty-queue exit, and say that with
+       another request queued, that request's reissue ends the wait.
+     - both Murphi models (a head starts at most one walk, with the
+       queue-empty clear reached)
+   * - Software writes INVALIDATE and polls CONTROL at once. AXI4-Lite does
+       not order a read against a write, so a read issued before the write
+       has landed can return INVALIDATE = 0, and requests sent then can use
+       old entries.
+     - spec ambiguity
+     - The interface specification (CONTROL) gives the promise for reads
+       whose address handshake comes after the write's response (B
+       handshake), and software polls with those.
+     - none beyond the bench's own polling after each write response. The
+       fix is to the documents only.
+   * - CONTROL.ENABLE is written 0 while misses are queued or an invalidate
+       is pending. The interface specification did not say whether reissues,
+       walks and the invalidate go on, so a bench could not tell a correct
+       drain from a hang.
+     - spec gap
+     - The interface specification (CONTROL) states that ENABLE gates only
+       ``req_ready``, and that replay holes, walks and the invalidate's
+       completion go on while it is 0.
+     - none. The fix is to the documents only, and no test or run checks it.
+   * - The plan says that the released layouts are of the RTL before
+       9ff2f9e, and elsewhere that make rebuilds A0 and B0 as released and
+       that the grade has the same RTL. Both cannot hold.
+     - document inconsistency
+     - None yet. Those statements are rewritten once the layouts of the
+       changed RTL are built.
+     - rebuild and sign-off of A0, B0 and the grade on the changed RTL (open
+       until those runs land)

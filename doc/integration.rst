@@ -212,6 +212,11 @@ the block's rule for owed beats:
 - While both are asserted it accepts no request from the slice and sends it no
   beat.
 - Two resets that overlap at all overlap for at least 8 ``clk`` cycles.
+- After power-up, both resets are first asserted together, for at least the
+  8 ``clk`` cycles of overlap. Only both together clear the memory request
+  register and the owed-beat count, which otherwise keep their power-up state
+  (a request with a random address and beat count, or beats owed that memory
+  will never send).
 
 Under ``rst_n`` alone the slice holds ``mem_valid`` and ``mem_data`` until its
 pending request is accepted, then takes and discards every owed beat before it
@@ -397,7 +402,8 @@ Notes on the timing models:
 - The models hold no OCV derate and no clock uncertainty. Taking either out
   of the SDC left the SS model unchanged. The parent applies its own to the
   model's arcs, and the extra 5% that the block's SDC puts on the SRAM
-  macros (10% in all) is not in the models.
+  macros' delay arcs (10% in all) is not in the models. That derate leaves
+  the macros' setup and hold checks at the view's 50 ps.
 - Setup and hold at the inputs are single values a rise and a fall. Output
   delays are tables over the load, from 1.44 to 92.16 fF.
 - The SRAM macros have a typical view only, so every model is an estimate at

@@ -115,14 +115,16 @@ Request and result
      - tag of the request
 
 Every accepted request returns exactly one result, unless a core reset comes
-first: ``rst_n`` drops every request accepted before it, with no result. Results of requests that
-hit at translation leave in request order. A request that misses returns
-later, out of order, so the ray-march unit matches results by tag. Tags are not
-interpreted, and two requests may carry the same tag. While ``res_ready`` is
-high from a request's handshake on, a request that hits returns within 22
-cycles of its handshake (``res_valid`` high at most 22 rising edges after the
-handshake edge). With hits only and ``res_ready`` high, the slice accepts one
-request and returns one result every cycle.
+first: ``rst_n`` drops every request accepted before it, with no result.
+Results of requests that hit at translation, and the quiet NaN results of
+requests with a NaN coordinate or an unusable volume (VOLUME_ENABLE 0, or a
+size of 0 on any axis), leave in request order. While ``res_ready`` is high
+from a request's handshake on, each of these returns within 22 cycles of its
+handshake (``res_valid`` high at most 22 rising edges after the handshake
+edge). A request that misses returns later, out of order, so the ray-march
+unit matches results by tag. Tags are not interpreted, and two requests may
+carry the same tag. With hits only and ``res_ready`` high, the slice accepts
+one request and returns one result every cycle.
 
 ``req_ready`` is low while the core is in reset, while CONTROL.ENABLE is 0, in
 a cycle that the slice keeps for a fill write or a replay reissue, and while
@@ -132,6 +134,11 @@ request is queued, when a reissue produces no result, or when a result leaves.
 The replay credits are the 128 queue entries less those in use and less the
 requests between admission and translation. ``req_ready`` does not depend on
 ``req_valid``.
+
+The last fill hole of a brick takes one of the edges at which ``req_ready`` is
+low after the brick's last beat has been accepted. A request accepted at any later edge hits that brick, unless
+another walk has evicted the entry or an invalidate has cleared it since. The
+number of edges from the last beat to that hole is not fixed.
 
 Memory request and fill
 -----------------------
@@ -164,9 +171,11 @@ request before every beat of the previous one has been accepted.
 Memory side reset rule. The memory path must drop this slice's outstanding
 request, and the beats that it still owes, exactly when ``rst_n`` and
 ``axi_rst_n`` are both asserted, and keep them under either reset alone. This
-is a chip integration requirement. Under ``rst_n`` alone the slice keeps
-``mem_valid`` and ``mem_data`` until the pending request is accepted, then
-accepts and discards every owed beat before it issues a new request.
+is a chip integration requirement. While both are asserted, the memory path
+accepts no request from this slice and sends it no beat. Under ``rst_n`` alone
+the slice keeps ``mem_valid`` and ``mem_data`` until the pending request is
+accepted, then accepts and discards every owed beat before it issues a new
+request.
 
 Numeric formats
 ---------------
@@ -321,7 +330,8 @@ Registers
 Registers are 32 bits and sit on the AXI4-Lite port. Write strobes select
 bytes. Reads and writes of an address in the table return OKAY. Any other
 address returns SLVERR on both channels, with read data 0, and a write to it
-changes nothing. Writes to read-only fields are ignored.
+changes nothing. Writes to read-only fields are ignored. In every register,
+unused bits read 0 and writes to them are ignored.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -388,8 +398,6 @@ changes nothing. Writes to read-only fields are ignored.
      - RW
      - 0
 
-Unused bits read 0, and writes to them are ignored.
-
 .. list-table:: CONTROL, 0x200
    :header-rows: 1
 
@@ -414,14 +422,31 @@ Unused bits read 0, and writes to them are ignored.
      - 0
      - writing 1 clears every event counter
 
-An invalidate waits until the walker is idle, starts no new walk meanwhile,
-then in one cycle clears every translation entry and every walk-cache line,
-and INVALIDATE reads 0 from then on. A request whose handshake comes after a
-read that returned INVALIDATE = 0 uses only directory entries and bricks
-fetched after the invalidate. Software changes a descriptor only while its
-volume has no request in flight, then writes INVALIDATE and polls it. If it
-does not, results for that volume may be wrong, but every request still returns
-exactly one result.
+ENABLE gates only ``req_ready``. While it is 0, queued requests still reissue
+and return their results, walks go on, and a pending invalidate completes.
+
+The counter clear acts on every counter at one ``clk`` edge. Request and
+result handshakes from the fourth ``clk`` edge after the later of the write's
+AW and W handshakes are counted, and earlier ones are not.
+
+An invalidate waits until the walker is idle and, after a walk, until the
+head of the replay queue (the oldest queued request) has reissued once or the
+queue is empty. The reissue needs a free result credit, so it can wait for
+results to leave. No walk starts meanwhile. The invalidate then clears every
+translation entry and every walk-cache line in one cycle, and INVALIDATE reads
+0 from then on. The head thus uses the entry of its own walk and returns after
+that one walk, however often INVALIDATE is written.
+
+A read of CONTROL whose address handshake comes after the response (B
+handshake) of the INVALIDATE write returns INVALIDATE = 1 until the invalidate
+has taken effect. AXI4-Lite does not order a read against a write, so a read
+issued before that response can return 0 while the invalidate is still to
+come. A request whose handshake comes after such a read returned
+INVALIDATE = 0 uses only directory entries and bricks fetched after the
+invalidate. Software changes a descriptor only while its volume has no request
+in flight, then writes INVALIDATE and, once the write response has arrived,
+polls it. If it does not, results for that volume may be wrong, but every
+request still returns exactly one result.
 
 .. list-table:: STATUS, 0x204 (read-only)
    :header-rows: 1
@@ -494,22 +519,33 @@ only the AXI4-Lite handshakes. Both together reset everything.
      - Ports while asserted and until the first cycle in which a transfer is accepted again
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - ``req_ready``, ``res_valid`` low; ``axil_awready``, ``axil_arready`` low; ``mem_valid`` held as above; ``fill_ready`` high only to discard owed beats
+     - ``req_ready``, ``res_valid`` low; ``axil_awready``, ``axil_arready`` low; ``mem_valid`` held as above, also for a request that the walker issues in the first three ``clk`` cycles, whose beats are then discarded in the same way; ``fill_ready`` high only to discard owed beats
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
      - every AXI4-Lite valid and ready output low
    * - both
      - 8 ``clk`` cycles of overlap
-     - all of the above, ``mem_valid`` and ``fill_ready`` low
+     - all of the above, ``mem_valid`` and ``fill_ready`` low from the third ``clk`` edge at which both are low
+
+After power-up, both resets are first asserted together, for at least the
+8 ``clk`` cycles of overlap. Only both together clear the memory request
+register and the owed-beat count, which otherwise keep their power-up state.
 
 After ``rst_n`` rises, ``req_ready`` stays low until CONTROL.ENABLE is written
-with 1, since the reset clears it. After either reset rises, the AXI4-Lite
-address channels open within four ``axi_clk`` cycles, the latency of the reset
-tree, and an access offered in the first cycle after a reset waits for them
-and is then served normally. The ready signals are registered, so at the first
-``axi_clk`` edge of a reset ``axil_awready`` or ``axil_arready`` can still be
-high for that one edge. An access accepted there completes under the rule in
-the next section.
+with 1, since the reset clears it. After either reset rises, ``axil_awready``
+and ``axil_arready`` rise at the latest after the fourth ``axi_clk`` edge at
+which the reset is sampled high, so an access offered in the first cycle after
+a reset is accepted at the fifth such edge at the latest. Counted in ``clk``
+edges from the first edge that samples the reset high, that address
+handshake comes at edge 8 after ``axi_rst_n`` alone or both resets, and at
+edge 5 or 6 after ``rst_n`` alone.
+
+The ready signals are registered, so at the first ``axi_clk`` edge of a reset
+``axil_awready`` or ``axil_arready`` can still be high for that one edge. An
+access accepted there completes under the rule in the next section. Likewise
+``req_ready`` and ``res_valid`` can still be high at the first ``clk`` edge at
+which ``rst_n`` is low. A request accepted there is dropped with no result,
+and a result taken there is complete.
 
 Where requests meet
 -------------------
@@ -526,7 +562,7 @@ Where requests meet
    * - pool write and read in one cycle
      - cannot happen: the pool stage takes either one write hole or one read a cycle; a read in the cycle after the last write of a brick sees the new data
    * - invalidate during a walk
-     - INVALIDATE reads 1 until the walk has ended, then every entry is cleared; queued requests walk again as they reach the head
+     - INVALIDATE reads 1 until the walk has ended and, after it, the head of the queue has reissued once or the queue is empty. The head that walked thus returns on the entry of its walk. If it left the queue during the walk (quiet NaN, its volume made unusable), the next queued request's reissue ends the wait, and with the queue empty none is needed. Every entry is then cleared, and the other queued requests walk again as they reach the head.
    * - descriptor write during traffic
      - results for that volume may be wrong; every request still returns exactly one result
    * - COUNTER_CLEAR in the same cycle as a counted event

@@ -295,13 +295,20 @@ head of the queue then.
 - A reissue never pushes. Whatever its outcome, the head either leaves the
   queue or stays at the head.
 - Any reissue miss of the head starts a walk when none is in progress and no
-  invalidate is pending, not only its first miss. This covers an invalidate
-  that clears the brick between its last write and the head's reissue.
+  invalidate is pending, not only its first miss. This covers a head that
+  missed while an invalidate was pending and misses again once it has taken
+  effect.
 - Every replay hole that gives no result returns its result credit at
   translation.
 
-Because no other walk starts before the head reissues, every head makes
-progress, and the queue drains.
+After a walk, no other walk starts and no invalidate takes effect until a
+replay hole has reached cycle 5 or the queue is empty. That hole normally
+reissues the head that walked, which finds the walk's entry valid or empty and
+leaves. If that head left the queue during its walk (quiet NaN, its volume
+made unusable), the hole reissues the next head instead, and with the queue
+empty the invalidate is taken without a reissue. Every head therefore returns
+after at most one walk of its own, and the queue drains whatever the rate of
+invalidates.
 
 Walker
 ~~~~~~
@@ -325,8 +332,9 @@ a walk, which goes through these steps:
    write register of bank i mod 8. Once the eight beats of word w are in, the
    walker asks for one fill hole, which writes word w of the slot in all eight
    banks at cycle 6.
-#. The entry turns valid with the eighth write, the walk ends, and the
-   walker is idle again, so the head reissues.
+#. The entry turns valid as the eighth fill hole leaves cycle 5. The walk
+   ends with that hole's write at cycle 6, and the walker is idle again, so
+   the head reissues.
 
 A brick therefore costs 8 pool cycles rather than 64.
 
@@ -348,11 +356,23 @@ Invalidate
 
 A write of 1 to CONTROL.INVALIDATE sets invalidate pending.
 
-- The walker finishes a walk in progress. While the invalidate is pending no
-  walk starts, and a reissue that misses stays at the head.
-- Once the walker is idle, every translation entry and every walk-cache valid
-  bit is cleared in one cycle. CONTROL.INVALIDATE reads 1 until that cycle.
-- The head then reissues, misses and walks again.
+- The walker finishes a walk in progress. A walk is in progress from the edge
+  at which its start is registered, one edge after translation decides it,
+  and the walker takes no invalidate while a start is registered. An
+  INVALIDATE write that lands on that edge therefore waits for the walk and
+  for the head's reissue after it.
+- While the invalidate is pending translation decides no walk, and a reissue
+  that misses stays at the head.
+- A walk ends with its entry valid (the last fill hole has left cycle 5 and
+  its pool write is done) or empty (the walker found the directory entry
+  empty). After a walk the invalidate waits until a replay hole has reached
+  cycle 5, which is the head's next reissue, or until the replay queue is
+  empty. The head therefore uses the entry of its own walk, however often
+  INVALIDATE is written, and the walk's brick is fetched once.
+- Then the idle walker takes the invalidate, and every translation entry and
+  every walk-cache valid bit is cleared in one cycle. CONTROL.INVALIDATE reads
+  1 until that cycle.
+- Queued requests walk again as they reach the head.
 
 An invalidate does not touch the pool. A slot is rewritten only after the
 17-cycle wait of a new walk, so reads already past cycle 5 finish on the old
@@ -799,6 +819,10 @@ Chip integration requirement:
 - Two resets that overlap at all overlap for at least the 8 ``clk`` cycles
   given for both together, so that the slice's two trees see them together
   too.
+- After power-up, both resets are first asserted together, for at least
+  those 8 ``clk`` cycles. Only both together clear the memory request register
+  and the owed-beat count, which otherwise start with a random address and
+  beat count, or with beats owed that memory will never send.
 
 Floorplan
 ---------
@@ -973,7 +997,9 @@ Static IR drop is limited to 3% per rail, counted separately for VDD and VSS,
 which is 21 mV at the 0.7 V of the typical corner where the drop is judged.
 The workload draws 93.9 mW there (run 7), 134 mA on each rail. The macros take
 66 mW of it, so a 256x128 bank draws about 8.6 mA over its 1,404 µm², twice
-the block's mean density of 3.0 µA/µm².
+the block's mean density of 3.0 µA/µm². The macros' power rests on the
+kit's SRAM models and the specification's assumed figures, so these currents
+and every drop below are estimates.
 
 The grid, from the cells up:
 
@@ -1027,9 +1053,10 @@ Budgets
      - 19 cycles, 22 result credits, bound max(19, 21 + 1) = 22
    * - Throughput
      - one sample per cycle on hits
-     - no stalls after admission. A brick filled costs 8 pool cycles, so at
-       one brick per 256 hits the rate is 256 / (256 + 8) = 0.97 sample per
-       cycle, against 256 / (256 + 64) = 0.80 with one hole per beat
+     - no stalls after admission. A brick costs 8 fill holes and 2 replay
+       holes, so at one brick per 256 hits the rate is 257 / (257 + 10) =
+       0.96 sample per cycle, against 257 / (257 + 66) = 0.80 with one fill
+       hole per beat
    * - Cells
      - about 50,000 placed
      - 63,460 synthesized, 8,195.6 µm² (Floorplan, Cell count)
@@ -1123,31 +1150,36 @@ minutes.
 
 - ``model/murphi/miss_messages.m`` holds the messages between translation,
   replay queue, walker, walk cache, memory and the pool writes. A message
-  that a state does not expect is an error. 507,882 states, 37 s.
+  that a state does not expect is an error. 601,276 states, 42 s.
 - ``model/murphi/miss_pipeline.m`` steps the pipeline cycle by cycle with its
   tables: entries, queue, credits, holes in flight and the result buffer, with
-  the admission priority and no other stall or bypass. 169,831 states, about
-  90 s.
+  the admission priority and no other stall or bypass. 177,372 states, 69 s.
 
 Both run at the smallest size where requests collide: two entries, two
 bricks in two volumes, a queue of two, three result credits, five request
 identifiers and two words a brick. They check that every request is held in
 exactly one place and returns once, that at most one entry is pending and it
 is the walk's victim, that no two live entries share a tag, that a valid
-entry's slot holds its brick, that pool writes need the victim pending, that
-credits are conserved, and that the slice can always drain.
+entry's slot holds its brick, that pool writes need the victim pending (or
+valid, for the last word, whose fill hole has passed translation), that
+credits are conserved, that a head starts at most one walk whatever the
+timing of invalidates, and that the slice can always drain.
 
 The models leave out the filter stages, the real depth of 19 with 22 credits,
 the queue's push buffer and prefetch, the eight beats of a word, reset
 length, the AXI side and descriptor changes during a run. They do not check
-invalidate starvation or the 22-cycle bound, so the bench covers those.
+the 22-cycle bound, or the hit right behind a brick's last fill hole at the
+real depth and memory latencies, so the bench covers those (runs workload and
+fill_edge).
 
 Writing the models settled these rules, which the RTL follows:
 
 - Any reissue miss of the head starts a walk while the walker is idle and no
   invalidate is pending. With the earlier rule, where only the head's first
   miss started a walk, an invalidate that lands between the last pool write
-  and the reissue hangs the queue (found in both models).
+  and the reissue hangs the queue (found in both models). The invalidate
+  waits for that reissue, but a first miss can still find the walker busy or
+  an invalidate pending and pass empty, so the rule is still needed.
 - Every replay hole that produces no result returns its result credit at
   translation. Without it one credit leaks per walk (found in four steps).
 - A reissue never pushes. A second hole that finds the head's entry pending
@@ -1203,6 +1235,13 @@ rule. Each run has a watchdog.
      - INVALIDATE and STATUS while a walk is held, invalidate swept from eight
        cycles before to 32 cycles after a brick's last beat, a directory entry
        changed to empty
+   * - invalidate_repeat
+     - a queued miss under INVALIDATE written back to back, with the first
+       write swept across the walk's start: its result returns and its brick
+       is fetched once
+   * - fill_edge
+     - the request in the slot right behind a brick's last fill hole hits, in
+       order, within 22 cycles, over many fills and memory latencies
 
 The last pool write and the head's reissue cannot be seen at the ports, so
 the invalidate sweep is placed relative to the last fill beat. Fill cost is
@@ -1255,23 +1294,29 @@ wires stopped with pins that had lost their access points (run 7). The own clock
 RTL freeze
 ----------
 
-RTL freeze is declared at commit ae07104. One change has been made since
-then, for a report. Run 7's rtl check could not pair 407 registers with the
-RTL. Synthesis had taken three unpacked arrays (the address unit's
-``scale_q`` and the register block's ``counter_q`` and ``field_enable_q``) for
-memories and widened them. That renamed their flops, so 69 paired with the
-wrong RTL word and 338 registers that read them went unmatched. The arrays are
-now packed. The same check noted 35 RTL registers with no partner, bits 4:0 of
-each lerp's sum. They can never carry into the bits that are used and are no
-longer registered. Synthesis keeps the Booth and key copies and the lerps'
-weight registers, which carry a keep attribute. On the synthesis netlist of
-the changed RTL the check proves 10,760 of 10,762 registers, and the last two
-(``u_walker.address_q[1:0]``) rest on random runs with no difference. At this
-RTL the bench passes with one sample per cycle and a 21-cycle hit latency,
-coverage passes (99.46% of lines, 98.81% of branches), and 30 of 30 mutants
-and 17 of 20 in control are killed. The new survivor in control, bit 17 of
-the walk counter stuck at 0, needs 131,072 walks to show, far beyond the
-bench's budget, and no test takes a counter past 2^16.
+RTL freeze is declared at commit ae07104. Two changes have been made since
+then. The first was for a report. Run 7's rtl check could not pair 407
+registers with the RTL. Synthesis had taken three unpacked arrays (the address
+unit's ``scale_q`` and the register block's ``counter_q`` and
+``field_enable_q``) for memories and widened them. That renamed their flops,
+so 69 paired with the wrong RTL word and 338 registers that read them went
+unmatched. The arrays are now packed. The same check noted 35 RTL registers
+with no partner, bits 4:0 of each lerp's sum. They can never carry into the
+bits that are used and are no longer registered. Synthesis keeps the Booth and
+key copies and the lerps' weight registers, which carry a keep attribute. On
+the synthesis netlist of the changed RTL the check proves 10,760 of 10,762
+registers, and the last two (``u_walker.address_q[1:0]``) rest on random runs
+with no difference. At this RTL the bench passes with one sample per cycle and
+a 21-cycle hit latency, coverage passes (99.46% of lines, 98.81% of branches),
+and 30 of 30 mutants and 17 of 20 in control are killed. The new survivor in
+control, bit 17 of the walk counter stuck at 0, needs 131,072 walks to show,
+far beyond the bench's budget, and no test takes a counter past 2^16.
+
+The second (commit 9ff2f9e) sets two rules of the miss path: an entry turns
+valid as its last fill hole leaves cycle 5 (Translation loop), and after a
+walk an invalidate waits for the head's reissue (Invalidate). The bench runs
+invalidate_repeat and fill_edge cover them. The released layouts and their
+sign-off figures are of the RTL before this change.
 
 The outline follows from the synthesized cells at freeze (Floorplan): S =
 245 µm, a bounding-box die of 60,025 µm².

@@ -37,7 +37,7 @@ check's.
 
 | Target | Specification | A0 | B0 | `taipan_tex_1200` | Source |
 | --- | --- | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps; grade 833 ps | +30.9 ps | +22.7 ps | +7.4 ps | sign-off, recorded |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps; grade 833 ps | +30.9 ps (estimate) | +22.7 ps (estimate) | +7.4 ps (estimate) | sign-off, recorded; estimate (SRAM timing view typical only) |
 | Hold, every mode and corner | A0 5 ps, B0 and grade 10 ps uncertainty, 30 ps between clocks | +1.8 ps at FF | +0.8 ps at FF | +3.1 ps at FF | sign-off, recorded |
 | Hit throughput | one sample per cycle; grade 1000 hit samples per kilocycle | 1000 | 1000 | 1000 (at 0.833 ns) | sign-off bench |
 | Hit latency | at most 22 cycles | 21 cycles | 21 cycles | 20 cycles | sign-off bench |
@@ -49,8 +49,8 @@ check's.
 | Hold buffers, share of cell area | A0 6%, B0 8%, grade 6% | 5.20% (5,273) | 5.42% (5,518, 3,468 on scan inputs) | 1.77% (1,779, 102 on scan inputs) | own check |
 | Starting utilization | 52% of the L | 51.72% | | 51.74% | own check |
 | Die area (bounding box) | at most 60,025 µm² | 60,025 µm² | the same | the same | sign-off |
-| Static IR drop | at most 3% per rail (grade: 3.4 and 1.14 mW macros) | 1.51% VDD, 1.58% VSS | the same | 1.72% VDD, 1.53% VSS | sign-off |
-| Power, workload at TT | (reported) | 94.98 mW | 95.01 mW | 111.96 mW | sign-off, recorded |
+| Static IR drop | at most 3% per rail (grade: 3.4 and 1.14 mW macros) | 1.51% VDD, 1.58% VSS (estimate) | the same (estimate) | 1.72% VDD, 1.53% VSS (estimate) | sign-off; estimate (SRAM power assumed) |
+| Power, workload at TT | (reported) | 94.98 mW (estimate) | 95.01 mW (estimate) | 111.96 mW (estimate) | sign-off, recorded; estimate (SRAM power assumed) |
 | Registers proved against the RTL | every register | 10,760 of 10,762, 2 on random runs | the same | 33,743 of 33,745 compare points, 2 on random runs | sign-off `equiv` |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30, 17 of 20; 99.46% and 98.81% | the same bench | the same bench and RTL | sign-off |
 
