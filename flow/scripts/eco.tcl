@@ -16,15 +16,6 @@ source $scripts/layer_rc.tcl
 # extracted parasitics, places only the new and resized cells, and routes the block again in detail on
 # the kept global-route guides.
 
-# CONSTRAINTS
-set ::scan_en_free 1
-set ::clock_tree_built 1
-read_constraints sdc/func.sdc
-set_repair_cells
-set_routing_layers -signal M2-M7 -clock M4-M7
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-
 # Setup and hold by corner, and the slew violators. Clock-pin slew is measured by the project's own
 # clock-tree check on the final layout.
 proc timing_summary {title} {
@@ -36,12 +27,30 @@ proc timing_summary {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# PARASITICS
 # The routed database was extracted in a session of its own (flow/scripts/extract_spef.tcl), since
-# extraction rewrites the wires that this session goes on to route around.
+# extraction rewrites the wires that this session goes on to route around. Placement estimates come
+# first, so that the nets that the repairs make get a wire load, and the SPEF then replaces the
+# estimate of every net that it holds. The fillers go before the estimate, since the estimator stops
+# the repairs (EST-0104) on edits made after it has run.
+remove_fillers
+estimate_parasitics -placement
 foreach corner {slow typical fast} {
   read_spef -corner $corner $build/route.spef
 }
-remove_fillers
+
+# CONSTRAINTS
+# Read after the parasitics, so that the port budgets take the extracted mean clock arrival as
+# sign-off does. Read before, the budgets took another reference register, and sign-off found hold
+# 3.4 ps short at FF on two input paths (res_ready and scan_in[2]) that the ECO saw as met.
+set ::scan_en_free 1
+set ::clock_tree_built 1
+read_constraints sdc/func.sdc
+set_repair_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
 write_report $reports/eco_before.txt {
   timing_summary "routed, extracted, before the ECO"
 }
@@ -129,8 +138,15 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Clock leaves first, so that hold is repaired on the tree as it will stand.
-split_clock_leaves $::env(ECO_CLOCK_SLEW_PS)
+# Clock leaves first, so that hold is repaired on the tree as it will stand. A split is made in the
+# database, which leaves the estimator out of step (EST-0104 in the next repair), so the estimate and
+# the SPEF are read again after one.
+if {[split_clock_leaves $::env(ECO_CLOCK_SLEW_PS)] > 0} {
+  estimate_parasitics -placement
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $build/route.spef
+  }
+}
 
 # Signal slew is repaired against 165 ps where the limit is 180 ps, since routing again moves the
 # slews by a few picoseconds.
