@@ -70,9 +70,20 @@ global_route -start_incremental
 # Repaired against 117 ps where the SDC sets 130 ps, since the rerouted nets come out longer than
 # their estimate when they detour around the new cells.
 # The hold delay cells are weak drivers and are kept out of the slew repair.
+# A clock gate's enable is a data pin, but the resizer buffers no net in front of a dont_touch load
+# (RSZ-3006 on a descriptor gate's enable in run 23), so the gates are free during this repair. It
+# resizes only drivers, and their clock outputs stay dont_touch nets.
+set clock_gates {}
+foreach inst [dict values $tree_cells] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates [sta::find_instance [$inst getName]]
+  }
+}
+unset_dont_touch $clock_gates
 set_dont_use {HB*_ASAP7*}
 repair_design -slew_margin $::env(B0_SLEW_MARGIN_PCT) -cap_margin 5
 unset_dont_use {HB*_ASAP7*}
+set_dont_touch $clock_gates
 
 # HOLD
 # Repaired with scan_en free, so that the shift paths get their buffers too. No buffer removal or pin
