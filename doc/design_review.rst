@@ -390,7 +390,7 @@ eviction of the entry just filled, and INVALIDATE read during the wait.
        9ff2f9e, and elsewhere that make rebuilds A0 and B0 as released and
        that the grade has the same RTL. Both cannot hold.
      - document inconsistency
-     - None yet. Those statements are rewritten once the layouts of the
-       changed RTL are built.
-     - rebuild and sign-off of A0, B0 and the grade on the changed RTL (open
-       until those runs land)
+     - The plan (RTL freeze, Speed grade 1200) now says which layouts are
+       of which RTL; the rest waits for B0 and the grade.
+     - rebuild and sign-off of A0, B0 and the grade on the changed RTL: A0
+       signed off (run 23); B0 and the grade open

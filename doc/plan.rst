@@ -1315,8 +1315,9 @@ far beyond the bench's budget, and no test takes a counter past 2^16.
 The second (commit 9ff2f9e) sets two rules of the miss path: an entry turns
 valid as its last fill hole leaves cycle 5 (Translation loop), and after a
 walk an invalidate waits for the head's reissue (Invalidate). The bench runs
-invalidate_repeat and fill_edge cover them. The released layouts and their
-sign-off figures are of the RTL before this change.
+invalidate_repeat and fill_edge cover them. Release 1.1's layouts are of
+the RTL before this change. A0 has been built again from it and signed off
+(run 23); B0 and the speed grade are not yet.
 
 The outline follows from the synthesized cells at freeze (Floorplan): S =
 245 µm, a bounding-box die of 60,025 µm².
@@ -1638,8 +1639,8 @@ hold and slew rules of revision B0. It is built from the RTL into
 ``build/g1200`` by ``make signoff-1200`` (rules in ``flow/grade.mk``) and
 judged by ``signoff/taipan_tex_1200.toml``. Synthesis, floorplan and power
 grid are A0's scripts run at the grade's period. From global placement on
-the grade has scripts of its own in ``flow/grade/``, so that no stage input
-of A0 or B0 changes and both still rebuild as released.
+the grade has scripts of its own in ``flow/grade/``, so that a change to
+the grade's stages leaves A0 and B0 as they are.
 
 Targets
 ~~~~~~~

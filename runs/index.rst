@@ -277,3 +277,23 @@ mode; hold is at FF. Area is cells and macros.
      - 0 (sign-off)
      - 10,233.4 (cells)
      - ``r22_grade_single.rst``
+   * - 23
+     - 9ff2f9e to 9368142, from a clean clone
+     - A0 and B0 on the changed RTL: global route after the GRT-0228 fallback, detailed route 0 violations; the routed ECO with its constraints after the parasitics, full reroute 0 violations; every own check and ``SIGNOFF PASS`` (27 checks) for A0; B0's ECO stopped on RSZ-3006 and runs again
+     - +4.5 (A0, sign-off)
+     - 0 (sign-off)
+     - +1.3 (A0, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 10,326.1 (A0 cells)
+     - ``r23_mended_rtl.rst``
+   * - 24
+     - 9ff2f9e to f60ef3e, from a clean clone
+     - speed grade on the changed RTL to global route: the scan re-cut's loop guard raised; no overflow, hold met
+     - -10.16 (global route)
+     - -0.054
+     - 0.00 (estimates)
+     - 0
+     - not run
+     - not measured
+     - ``r24_grade_grt.rst``

@@ -5,18 +5,18 @@ taipan_tex,bench_hit_latency_cycles,21
 taipan_tex,bench_hit_samples_per_kcycle,1000
 taipan_tex,bench_steady_end_ns,17656
 taipan_tex,bench_steady_start_ns,13794
-taipan_tex,cell_area_um2,10350.7
+taipan_tex,cell_area_um2,10326.1
 taipan_tex,core_area_um2,58944.1
 taipan_tex,die_area_um2,60025
 taipan_tex,excepted_endpoints,0
 taipan_tex,exceptions,2
-taipan_tex,hold_slack_ns,0.001827
+taipan_tex,hold_slack_ns,0.001259
 taipan_tex,period_ns,0.943
-taipan_tex,power_mw,94.9807
-taipan_tex,setup_slack_ns,0.030949
-taipan_tex,synth_cells,63503
-taipan_tex,timed_endpoints,45600
-taipan_tex,wire_length_um,471856
+taipan_tex,power_mw,94.7099
+taipan_tex,setup_slack_ns,0.004541
+taipan_tex,synth_cells,63469
+taipan_tex,timed_endpoints,45604
+taipan_tex,wire_length_um,474392
 taipan_tex-b0,bench_cycles,28356
 taipan_tex-b0,bench_fill_samples_per_kcycle,962
 taipan_tex-b0,bench_hit_latency_cycles,21

@@ -8,97 +8,99 @@ cycle on a hit. Misses wait in a 128-entry replay queue while a walker fetches
 the brick from device memory. The slice is flat: one level, `taipan_tex`, with
 12 SRAM macros on an L-shaped outline.
 
-Release 1.1 holds three layouts of the one RTL:
+The RTL changed at commit 9ff2f9e, in two rules of the replay path (plan,
+RTL freeze). The layouts:
 
-- **A0**, closed at 1.06 GHz (943 ps) at the slow corner, and **B0**, the ECO
-  on A0's routed database with 10 ps hold uncertainty and a 130 ps signal
-  slew limit, both as in release 1.0.1 (DEF files and netlists equal byte
-  for byte);
+- **A0**, closed at 1.06 GHz (943 ps) at the slow corner, built from the
+  changed RTL and signed off by run 23;
+- **B0**, the ECO on A0's routed database with 10 ps hold uncertainty and a
+  130 ps signal slew limit: its build on run 23's A0 is under way and not
+  yet signed off;
 - **`taipan_tex_1200`**, the speed grade: the same RTL, macros, outline and
   pin edges, closed at 1.2 GHz (833 ps `clk`, 1,666 ps `axi_clk`) under B0's
   hold and slew rules, built from the RTL with its own clock tree, Vt mix
-  and scan order (plan, Speed grade 1200).
+  and scan order (plan, Speed grade 1200). On the changed RTL it has reached
+  global route (run 24). Its signed-off layout is release 1.1's (runs 20
+  and 22), of the RTL before 9ff2f9e.
+
+Release 1.1 (A0 and B0 of release 1.0.1, and the grade of runs 20 and 22)
+rebuilds at commit d0e755a, the last before the RTL change, with `make
+signoff` and `make signoff-1200`. `make release-compare`, which compares a
+build's A0 and B0 with release 1.0's sums, belongs to those layouts and runs
+at that commit. The new layouts need no ECO or metal patch of their own
+beyond the flow's stages.
 
 The release history is in [`CHANGES.rst`](CHANGES.rst), the run table in
 [`runs/index.rst`](runs/index.rst), integration notes in
 [`doc/integration.rst`](doc/integration.rst).
 
-![Final layout of the speed grade (run 20)](runs/r20_final.png)
+![Final layout of A0 on the changed RTL (run 23)](runs/r23_a0_final.png)
 
 ## Targets and results
 
-A0 and B0: sign-off's figures on run 9's layouts (A0 built at e70833b, B0
-at 889584f), repeated byte for byte by runs 11, 13, 14 and 21, whose
-`--record` left `runs/signoff.csv` unchanged. Grade: run 20 (494350e,
-signed off at 0bc626a), repeated by run 22, one `make signoff-1200` from a
-clean checkout of 5304f05 that gave `SIGNOFF PASS` in that one call, with
-every figure equal (below). The last column says whether a figure is sign-off's or an own
-check's.
+A0: run 23, sign-off's figures on the changed RTL (clean clone, eight
+threads, built through d2a6412). B0 and the grade: release 1.1's figures,
+of the RTL before 9ff2f9e (B0: run 9's layout, built at 889584f and
+repeated byte for byte by runs 11, 13, 14 and 21; grade: run 20, repeated
+by run 22). The last column says whether a figure is sign-off's or an own
+check's. Sign-off calls setup at SS, the static IR drop and the workload
+power estimates, since the SRAM timing views are typical only and the SRAM
+power is assumed.
 
-| Target | Specification | A0 | B0 | `taipan_tex_1200` | Source |
+| Target | Specification | A0 (run 23) | B0 (release 1.1) | `taipan_tex_1200` (release 1.1) | Source |
 | --- | --- | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps; grade 833 ps | +30.9 ps (estimate) | +22.7 ps (estimate) | +7.4 ps (estimate) | sign-off, recorded; estimate (SRAM timing view typical only) |
-| Hold, every mode and corner | A0 5 ps, B0 and grade 10 ps uncertainty, 30 ps between clocks | +1.8 ps at FF | +0.8 ps at FF | +3.1 ps at FF | sign-off, recorded |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps; grade 833 ps | +4.5 ps (estimate) | +22.7 ps (estimate) | +7.4 ps (estimate) | sign-off, recorded; estimate (SRAM timing view typical only) |
+| Hold, every mode and corner | A0 5 ps, B0 and grade 10 ps uncertainty, 30 ps between clocks | +1.3 ps at FF | +0.8 ps at FF | +3.1 ps at FF | sign-off, recorded |
 | Hit throughput | one sample per cycle; grade 1000 hit samples per kilocycle | 1000 | 1000 | 1000 (at 0.833 ns) | sign-off bench |
 | Hit latency | at most 22 cycles | 21 cycles | 21 cycles | 20 cycles | sign-off bench |
-| Signal slew | A0 180 ps, B0 and grade 130 ps | 153.5 ps at SS | 121.8 ps at SS | 126.8 ps at SS | sign-off |
-| Clock-net slew at every tree pin | 100 ps at SS | 83.6 ps | 83.6 ps | 89.5 ps | own check |
-| Port registers' clock arrival | within 5% of the period of the mean (grade 41.65 ps) | 41.2 ps at SS | 38.8 ps at SS | 21.7 ps at SS | sign-off |
-| Clock insertion at SS, `clk` | (plan) | mean 499.5 ps, 191 delay stages | 497.1 ps (tree frozen) | mean 410.6 ps, spread 45.4 ps | own check |
+| Signal slew | A0 180 ps, B0 and grade 130 ps | 143.2 ps at SS | 121.8 ps at SS | 126.8 ps at SS | sign-off |
+| Clock-net slew at every tree pin | 100 ps at SS | 64.4 ps | 83.6 ps | 89.5 ps | own check |
+| Port registers' clock arrival | within 5% of the period of the mean (grade 41.65 ps) | 39.5 ps at SS | 38.8 ps at SS | 21.7 ps at SS | sign-off |
+| Clock insertion at SS, `clk` | (plan) | mean 496.9 ps, spread 67.3 ps | 497.1 ps (tree frozen) | mean 410.6 ps, spread 45.4 ps | own check |
 | SLVT share of cells | at most 28% | 0% | 0% | 1.53% (1,090 of 71,208) | own check |
-| Hold buffers, share of cell area | A0 6%, B0 8%, grade 6% | 5.20% (5,273) | 5.42% (5,518, 3,468 on scan inputs) | 1.77% (1,779, 102 on scan inputs) | own check |
-| Starting utilization | 52% of the L | 51.72% | | 51.74% | own check |
+| Hold buffers, share of cell area | A0 6%, B0 8%, grade 6% | 5.03% (5,089) | 5.42% (5,518, 3,468 on scan inputs) | 1.77% (1,779, 102 on scan inputs) | own check |
+| Starting utilization | 52% of the L | 51.71% | | 51.74% | own check |
 | Die area (bounding box) | at most 60,025 µm² | 60,025 µm² | the same | the same | sign-off |
-| Static IR drop | at most 3% per rail (grade: 3.4 and 1.14 mW macros) | 1.51% VDD, 1.58% VSS (estimate) | the same (estimate) | 1.72% VDD, 1.53% VSS (estimate) | sign-off; estimate (SRAM power assumed) |
-| Power, workload at TT | (reported) | 94.98 mW (estimate) | 95.01 mW (estimate) | 111.96 mW (estimate) | sign-off, recorded; estimate (SRAM power assumed) |
-| Registers proved against the RTL | every register | 10,760 of 10,762, 2 on random runs | the same | 33,743 of 33,745 compare points, 2 on random runs | sign-off `equiv` |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30, 17 of 20; 99.46% and 98.81% | the same bench | the same bench and RTL | sign-off |
+| Static IR drop | at most 3% per rail (grade: 3.4 and 1.14 mW macros) | 1.48% VDD, 1.60% VSS (estimate) | 1.51% VDD, 1.58% VSS (estimate) | 1.72% VDD, 1.53% VSS (estimate) | sign-off; estimate (SRAM power assumed) |
+| Power, workload at TT | (reported) | 94.71 mW (estimate) | 95.01 mW (estimate) | 111.96 mW (estimate) | sign-off, recorded; estimate (SRAM power assumed) |
+| Registers proved against the RTL | every register | 10,761 of 10,763, 2 on random runs | 10,760 of 10,762, 2 on random runs | 33,743 of 33,745 compare points, 2 on random runs | sign-off `equiv` and `rtl` |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30, 17 of 20; 99.47% and 98.83% | 30 of 30, 17 of 20; 99.46% and 98.81% | the same bench and RTL as B0 | sign-off |
 
 ## Closed and open
 
 Closed:
 
-- The speed grade `taipan_tex_1200` (`signoff/taipan_tex_1200.toml`): run
-  22, one `make signoff-1200 THREADS=10` from a clean checkout of 5304f05,
-  built the grade from the RTL and gave `SIGNOFF PASS` (27 checks) in 263
-  min; `signoff run signoff/taipan_tex_1200.toml --release` in the same
-  clone: `SIGNOFF PASS`, 28 checks, 20 of 20 recorded figures equal. Its
-  final DEF, netlist, layout picture, own-check reports and sign-off
-  figures equal run 20's, and its routed ECO's report now agrees with
-  sign-off (hold +3.06 ps at FF, setup +7.38 ps at SS). Run 20 (clean
-  checkout of 494350e) had built the same layout and passed at 0bc626a in
-  a second call, after its first failed only on run 19's stale open-item
-  row. Its views read back (`make views-1200` on run 20's layout,
-  integration notes). Records: `runs/r22_grade_single.rst`,
-  `runs/r20_grade_clean.rst`; summaries and worst paths in `runs/g1200/`.
-- A0 (`signoff/taipan_tex.toml`) and B0 (`signoff/taipan_tex_b0.toml`):
-  `SIGNOFF PASS` in run 9 and again in runs 11, 13 and 14; release bars
-  (`--release`) with 20 of 20 recorded figures each in run 14. Since
-  release 1.0.1 their stage inputs have changed only in the layout picture
-  script (its A0 picture is unchanged byte for byte). A0 at 45a0c76: run
-  18, `SIGNOFF PASS` (27 checks); at 494350e, every own check and
-  `SIGNOFF PASS` (27 checks, recorded figures unchanged; run 21). B0 at 494350e, rebuilt from that A0 in
-  run 18's clone: `SIGNOFF PASS` (28 checks, recorded figures unchanged; run 21). `make release-compare`:
-  PASS, both revisions' final DEF and netlist equal to release 1.0's (run 21).
+- The replay-path rules of 9ff2f9e. With INVALIDATE written back to back,
+  a queued miss now returns after one walk of its brick, and the request in
+  the slot right behind a brick's last fill hole hits. The sign-off bench's
+  runs `invalidate_repeat` and `fill_edge` fail on the RTL before the change
+  and pass on it (15 runs, 4.6 s of simulation at 0.943 ns); both Murphi
+  models check that a head starts at most one walk, which fails with the old
+  invalidate rule (`make model`: 601,276 and 177,372 states, no error).
+- A0 on the changed RTL (`signoff/taipan_tex.toml`): run 23, `make signoff
+  THREADS=8` in a clean clone, `SIGNOFF PASS` (27 checks), every own check
+  passing. Record: `runs/r23_mended_rtl.rst`; summary, drop maps and worst
+  paths in `runs/a0/`.
 - CI: `.ci/run` with an empty HOME and only the system's directories on
-  the `PATH` (Debian's `python3`), from clean clones. At ca80b41, alone on
-  the machine: 11 passed, 0 failed, in 19 min 4 s, its two lanes side by
-  side (A0's flow through global placement 1,039 s and its early sign-off
-  run 105 s; the other steps 717 s). At fcfbfe2, which installed docutils
-  from Debian's package: 11 passed, 0 failed, 34 min 22 s, one lane,
-  beside run 22's placement and clock tree. The commits after ca80b41 change records
-  and documents only; `make docs` passes.
-  CI leaves out the grade's placement, tree, routes, ECO, own checks,
-  netlist simulations and full sign-off run, which `make signoff-1200`
-  runs. Beside a detailed route (at 103db43, nice 10) it took 24 min 27 s.
+  the `PATH`, from a clean clone of 126218c: 11 passed, 0 failed, in 14 min
+  39 s at nice 10 beside A0's routed ECO (A0's flow through global placement
+  796 s and its early sign-off run 79 s in one lane; the other steps in the
+  other). CI leaves out the grade's placement, tree, routes, ECO, own
+  checks, netlist simulations and full sign-off run, which `make
+  signoff-1200` runs.
 
 Open:
 
+- B0 on the changed RTL: its ECO on run 23's A0 stopped once (RSZ-3006, a
+  buffer in front of a clock gate's enable, mended in 9368142) and runs
+  again; not signed off.
+- The speed grade on the changed RTL: global route reached with setup WNS
+  -10.16 ps at SS on estimates, on `fill_valid` input paths (run 24);
+  detailed route, routed ECO and sign-off not run.
 - Three control mutants survive the sign-off bench within its bars (17 of
   20 against 14); the activity simulation covers them (`make
   activity-faults`).
 - No crosstalk is analysed (Known weaknesses).
-
 
 ## Use
 
@@ -107,13 +109,13 @@ Open:
 | `make ci` | the test command (`.ci/run` installs what it needs and calls it): model, cases, sign-off of lock, design, bench, coverage and mutants, the activity simulation and its planted faults, A0's flow through global placement and its early sign-off run, the grade's lock, design, bench, synthesis and early run, the documents |
 | `make signoff` | A0, then B0, each to GDS with its own checks, netlist simulations and sign-off run (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make signoff-1200` | the speed grade from RTL into `build/g1200/`, its own checks, netlist simulations and `signoff run signoff/taipan_tex_1200.toml` |
-| `make release-compare` | the build's A0 and B0 final DEF and netlist against release 1.0's sums, byte for byte |
+| `make release-compare` | the build's A0 and B0 final DEF and netlist against release 1.0's sums, byte for byte (release 1.0.1's layouts, at d0e755a) |
 | `make views`, `make views-b0`, `make views-1200` | hand-off views (GDS, LEF, netlist, SPEF, SDC by mode and corner, Liberty at SS, TT and FF), each read back |
 | `make worst-paths`, `make signoff-summary` | worst paths per mode and the timing and IR summary of a finished sign-off run (`FLOW_BUILD`, `SIGNOFF_NAME`) |
 | `make activity-sim`, `make activity-faults` | the clock-gate and counter simulation, and its planted faults |
 | `make docs` | the documents in `doc/` as HTML |
 
-`THREADS` (default 8) pins the thread count; the releases were built at ten.
+`THREADS` (default 8) pins the thread count; release 1.1's layouts were built at ten, runs 23 and 24 at eight.
 `HEAVY_PREFIX` (for example `flock /some/lock`) goes in front of the
 detailed routes, routed ECOs, B0's route and each build's checks and sign-off
 run, so that two builds on one machine never hold them at once: a router
@@ -156,11 +158,9 @@ takes up to 32.5 GB. A stage reruns when its inputs' content changes;
 - The grade's stage scripts in `flow/grade/` repeat much of A0's in
   `flow/scripts/`, so that no A0 or B0 stage input changed; a change to one
   must be made in both until A0's scripts take the grade's settings.
-- A0's routed ECO routes every net again (46 to 48 min, 32.5 GB); it reads
-  its SDC before the parasitics, so its port budgets take another reference
-  register than sign-off. Left as they are, since the release's layouts
-  depend on them. A0's clock-tree branch lists come out in a run-dependent
-  order (the grade's are sorted).
+- A0's routed ECO routes every net again (47 to 53 min, up to 32.5 GB).
+  A0's clock-tree branch lists come out in a run-dependent order (the
+  grade's are sorted).
 - B0 routes only its own nets from DEF and splices A0's wires back; its rule
   check judges only markers between a routed net and another net
   (`runs/r09_route.rst`).
@@ -173,6 +173,12 @@ takes up to 32.5 GB. A stage reruns when its inputs' content changes;
   read hold inside a block worse than the block alone (sign-off command's
   notes on this kit); not measured here (integration notes, What was not
   done).
+- After a walk, an invalidate waits for the head's reissue, which needs a
+  free result credit, so INVALIDATE can read 1 for as long as `res_ready`
+  holds results back. No bench run holds an invalidate that way.
+- The global-route stage falls back to routing every net when the installed
+  router's incremental route stops with GRT-0228 (run 23's A0); the
+  fallback's routes are not those that an incremental route would give.
 - The SRAM cells in the hand-off GDS are empty, as the kit gives them.
 - The activity simulation reads the valid bits that drive the gate enables,
   so a wrong valid bit feeding both passes it; it covers the first reset
