@@ -136,9 +136,10 @@ requests between admission and translation. ``req_ready`` does not depend on
 ``req_valid``.
 
 The last fill hole of a brick takes one of the edges at which ``req_ready`` is
-low after the brick's last beat has been accepted. A request accepted at any later edge hits that brick, unless
-another walk has evicted the entry or an invalidate has cleared it since. The
-number of edges from the last beat to that hole is not fixed.
+low after the brick's last beat has been accepted. A request accepted at any
+later edge hits that brick, unless another walk has evicted the entry or an
+invalidate has cleared it since. The number of edges from the last beat to
+that hole is not fixed.
 
 Memory request and fill
 -----------------------
