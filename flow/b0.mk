@@ -36,7 +36,7 @@ endef
 # A last session fills, connects and writes B0's database from the spliced layout.
 $(B0_BUILD)/eco.stamp: $(B0_START)/final.odb FORCE
 	@mkdir -p $(B0_LOGS) $(B0_REPORTS)
-	$(call content_stamp,$(B0_START)/final.odb $(SCRIPTS)/b0_eco.tcl $(SCRIPTS)/b0_route_prep.tcl $(SCRIPTS)/b0_route.tcl $(SCRIPTS)/def_patches.py $(SCRIPTS)/def_splice.py $(SCRIPTS)/b0_drc.tcl $(SCRIPTS)/b0_finish.tcl $(B0_COMMON),$(B0_HOLD_MARGIN_PS) $(B0_SETUP_MARGIN_PS) $(B0_SLEW_MARGIN_PCT) $(B0_FREE_UM) $(B0_DRT_END_ITER))
+	$(call content_stamp,$(B0_START)/final.odb $(SCRIPTS)/b0_eco.tcl $(SCRIPTS)/spef_subset.py $(SCRIPTS)/b0_route_prep.tcl $(SCRIPTS)/b0_route.tcl $(SCRIPTS)/def_patches.py $(SCRIPTS)/def_splice.py $(SCRIPTS)/b0_drc.tcl $(SCRIPTS)/b0_finish.tcl $(B0_COMMON),$(B0_HOLD_MARGIN_PS) $(B0_SETUP_MARGIN_PS) $(B0_SLEW_MARGIN_PCT) $(B0_FREE_UM) $(B0_DRT_END_ITER))
 
 $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.stamp
 	EXTRACT_DB=$(B0_START)/final.odb EXTRACT_SPEF=$(B0_BUILD)/a0.spef \

@@ -150,6 +150,35 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
+# PARASITICS OF THE UNCHANGED NETS
+# A repair gives each net whose parasitics it invalidates a placement estimate, also where it leaves
+# the net's pins as they were. The estimate of a long net exceeds its routed wire delay, and so hides
+# hold misses: in revision B0's ECO on run 23's A0, the hold repair left a 60 um input net with an
+# estimate 6 ps slower than its routed wire, saw the endpoint behind it at +4.6 ps, and sign-off found
+# -3.2 ps at FF. Before hold is repaired and before its endpoints are judged, every net whose
+# signature is unchanged therefore takes the routed parasitics again; the nets that the edits made or
+# changed keep their estimates.
+proc read_unchanged_parasitics {block signatures build scripts} {
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+      lappend changed $name
+    }
+  }
+  set drop [open $build/spef_drop.txt w]
+  puts $drop [join $changed \n]
+  close $drop
+  puts [exec $::env(PYTHON_EXE) $scripts/spef_subset.py --spef $build/route.spef \
+          --drop $build/spef_drop.txt --out $build/route_unchanged.spef]
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $build/route_unchanged.spef
+  }
+  file delete $build/spef_drop.txt $build/route_unchanged.spef
+  puts "ECO: [llength $changed] nets keep their estimates; the others take the routed parasitics"
+}
+
 # Clock leaves first, so that hold is repaired on the tree as it will stand. The split is made in the
 # database, which leaves the estimator out of step (EST-0104 in the next repair), so the estimate and
 # the SPEF are read again. The split nets' moved pins are no longer on them (STA-1651 warnings).
@@ -169,6 +198,7 @@ repair_design -slew_margin 10 -cap_margin 5
 # would no longer match its nets.
 repair_timing -setup -skip_last_gasp -max_buffer_percent 2 -skip_pin_swap -skip_buffer_removal
 set slvt_swapped [swap_paths_to_slvt $::env(GRADE_SLVT_MARGIN_PS) $::env(GRADE_SLVT_MAX_PCT) 2 ""]
+read_unchanged_parasitics $block $signatures $build $scripts
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 5 -max_buffer_percent 5 \
   -skip_buffer_removal
 
@@ -187,6 +217,8 @@ proc add_delay_cell {iterm cell name net_name} {
   $delay setLocation $x $y
   $delay setPlacementStatus PLACED
 }
+
+read_unchanged_parasitics $block $signatures $build $scripts
 
 # Hold repair can leave a few endpoints, as the global-route stage of run 7 left scan inputs and a
 # clock-gate enable 1 to 4 ps short. Each endpoint still short gets a delay cell at its pin, in up

@@ -23,6 +23,50 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The pins of each net, as a sorted list, to tell afterwards which nets the repairs changed.
+proc net_pins {block} {
+  set found [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+set pins_before [net_pins $block]
+
+# PARASITICS OF THE UNCHANGED NETS
+# A repair gives each net whose parasitics it invalidates a placement estimate, also where it leaves
+# the net's pins as they were. The estimate of a long net exceeds its routed wire delay, and so hides
+# hold misses: in run 23's B0 the hold repair left fill_valid's 60 um input net (net10007) with an
+# estimate 6 ps slower than its routed wire, saw u_mem_port.owed_q[0] at +4.6 ps, and sign-off found
+# -3.2 ps at FF. Every net whose pins are unchanged therefore takes A0's extracted parasitics again
+# before the hold endpoints are judged. The nets that the repairs made or changed keep their estimates.
+proc read_unchanged_parasitics {block pins_before build scripts} {
+  set changed {}
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      lappend changed $name
+    }
+  }
+  set drop [open $build/spef_drop.txt w]
+  puts $drop [join $changed \n]
+  close $drop
+  puts [exec $::env(PYTHON_EXE) $scripts/spef_subset.py --spef $build/a0.spef \
+          --drop $build/spef_drop.txt --out $build/a0_unchanged.spef]
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $build/a0_unchanged.spef
+  }
+  file delete $build/spef_drop.txt $build/a0_unchanged.spef
+  puts "B0: [llength $changed] nets keep their estimates; the others take A0's extracted parasitics"
+}
+
 # A0 was extracted in a session of its own (flow/scripts/extract_spef.tcl), since extraction rewrites
 # the wires that the router later works around. Placement estimates come first, so that the repairs
 # estimate every net that they make or change; the SPEF then replaces the estimates of every net that
@@ -84,6 +128,8 @@ set_dont_use {HB*_ASAP7*}
 repair_design -slew_margin $::env(B0_SLEW_MARGIN_PCT) -cap_margin 5
 unset_dont_use {HB*_ASAP7*}
 set_dont_touch $clock_gates
+# The hold repair sees A0's parasitics on the nets that the slew repair left as they were.
+read_unchanged_parasitics $block $pins_before $build $scripts
 
 # HOLD
 # Repaired with scan_en free, so that the shift paths get their buffers too. No buffer removal or pin
@@ -91,6 +137,9 @@ set_dont_touch $clock_gates
 # A hold buffer may not take a path's setup slack below the setup margin.
 repair_timing -hold -hold_margin $::env(B0_HOLD_MARGIN_PS) -setup_margin $::env(B0_SETUP_MARGIN_PS) \
   -max_buffer_percent 1 -skip_buffer_removal
+
+# The hold endpoints are judged on A0's parasitics wherever the pins are unchanged.
+read_unchanged_parasitics $block $pins_before $build $scripts
 
 # Puts a delay cell in front of one load pin, beside it. insert_buffer stops in the detailed placer's
 # legality check when the placer has not run in the session, so the cell is made through the database.
