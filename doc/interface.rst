@@ -526,7 +526,7 @@ only the AXI4-Lite handshakes. Both together reset everything.
      - every AXI4-Lite valid and ready output low
    * - both
      - 8 ``clk`` cycles of overlap
-     - all of the above, ``mem_valid`` and ``fill_ready`` low from the third ``clk`` edge at which both are low
+     - all of the above, ``mem_valid`` and ``fill_ready`` low from the second ``clk`` edge after the first ``axi_clk`` edge at which both are low
 
 After power-up, both resets are first asserted together, for at least the
 8 ``clk`` cycles of overlap. Only both together clear the memory request
