@@ -1411,7 +1411,16 @@ ECO steps
    after the SPEF). Every clock net and every cell that drives one is set
    dont_touch. Slew is repaired without the HB delay cells, then hold, then
    setup with the registers kept as well, and any hold endpoint left short
-   gets a delay cell. The unchanged cells are locked while the changed ones
+   gets a delay cell. A repair gives every net whose parasitics it
+   invalidates a placement estimate, whether or not it changes the net's
+   pins, and the estimate of a long net exceeds its routed wire delay, which
+   hides hold. After the slew repair and again after the hold repair, every
+   net whose pins are unchanged therefore takes A0's extraction again
+   (``flow/scripts/spef_subset.py`` copies the SPEF without the nets that the
+   repairs made or changed), so that the hold repair and the delay-cell
+   rounds judge the kept nets on their wires. Without it, run 23's B0 left
+   ``fill_valid`` to ``u_mem_port.owed_q[0]`` at -3.2 ps at FF, which the
+   ECO saw at +4.6 ps on an estimate of the path's 60 µm input net. The unchanged cells are locked while the changed ones
    are legalized with a site of padding on each side. The changed cells' nets
    lose their wires and get new guides from the incremental global route.
 3. ``flow/scripts/b0_route_prep.tcl`` frees any further nets that an earlier
@@ -1430,8 +1439,8 @@ Margins
 ~~~~~~~
 
 - Hold is repaired to +3 ps at every corner on top of the 10 ps. The kept
-  nets are timed on A0's extraction and the new nets on estimates, so only
-  the rerouted nets can move. Run 7's ECO, which rerouted every net, ended
+  nets are timed on A0's extraction, read again after each repair, and the
+  new nets on estimates, so only the rerouted nets can move. Run 7's ECO, which rerouted every net, ended
   its repair at +3.3 ps and its extracted hold at FF was +2.46 ps, equal to
   sign-off's, so a reroute moved hold by under 1 ps, and 3 ps covers it three
   times over.
@@ -1877,7 +1886,11 @@ the extracted layout as A0's does, with three differences. It reads its
 constraints after the parasitics, as B0's ECO does, so that its port budgets
 take the reference register that sign-off takes. It repairs signal slew
 against 117 ps, 10% under the grade's 130 ps. And it swaps Vt and repairs
-setup before hold, as above.
+setup before hold, as above. Before its hold repair and again before its
+delay-cell rounds it reads the routed extraction again for every net whose
+pins are unchanged, as B0's ECO does (Revision B0, ECO steps), since the
+earlier repairs leave some of those nets on placement estimates that hide
+hold.
 The edit session notes each net's pins (cell, master, place and
 orientation) before the edits and lists every net whose pins differ after
 them, with every new net. It writes its database with all old wires kept

@@ -120,3 +120,52 @@ frozen, antenna, rebuilt, levels, faults, record``.
 
 Summary, drop maps and worst paths: ``runs/a0/``. Final layout:
 ``r23_a0_final.png``; congestion at global route: ``r23_congestion.png``.
+
+B0, first build
+---------------
+
+B0's first ECO on this A0 stopped in its slew repair with RSZ-3006 on a
+descriptor clock gate's enable: the resizer buffers no net in front of a
+dont_touch load, and the frozen tree had made every clock gate dont_touch.
+The gates are now free during that repair, which resizes only drivers
+(9368142). Run again, the ECO repaired 80 slew misses (130 buffers, 6
+resized), 323 hold endpoints (323 buffers, from -11.29 ps to +3.01 ps on its
+own view, with ``scan_en`` free) and 2 setup endpoints (1 buffer, 2
+resized), and added no delay cell, since it saw no hold endpoint under the
+margin. B0 routed in three attempts (882 and then 883 routed nets beside
+73,345 with A0's wires), 42 min in the router at eight threads, peak 19.2 GB.
+Touched instances 465 of 73,179 (0.639%, limit 2%); SRAM placement and clock
+tree equal to A0's; clock-tree slew, cell mix and hold-buffer placement
+passed; reset and scan netlist simulations passed (16 chains).
+
+Two checks failed on one endpoint. The own check *B0 margin on B0* found one
+hold endpoint left to fix, and ``signoff run signoff/taipan_tex_b0.toml -j 8
+--record`` gave ``SIGNOFF FAIL taipan_tex-b0 (not signed off): 27 passed;
+failed: slack``::
+
+   fail hold/func/FF: -0.003187 ns (at least 0), fill_valid to u_mem_port.owed_q[0]$_SDFFE_PP0P_/D
+   fail hold/shift/FF: -0.003187 ns (at least 0), the same path
+
+Every other check passed (setup +14.2 ps at SS, 94.73 mW, cell area
+10,376 µm²). The path's cells and nets are A0's, and A0 has it at -3.74 ps
+under B0's constraints (an STA session on A0's final database with
+sign-off's FF parasitics). A scratch session that repeated B0's ECO on this
+A0 and reported the path after each step found it at -3.07 ps up to the
+hold repair and at +4.60 ps after it, with no cell or pin of the path
+changed::
+
+   before the hold repair   input10009/Y  8.19 fF   _080496_/Y (AND3x1)  +27.06 ps   slack -3.07 ps
+   after the hold repair    input10009/Y 12.46 fF   _080496_/Y (AND3x1)  +33.29 ps   slack +4.60 ps
+
+The repair had left ``net10007``, the 60 µm net from ``fill_valid``'s input
+buffer at the die edge to its two loads, on a placement estimate whose wire
+delay is 6 ps longer than the routed wire's. A repair estimates every net
+whose parasitics it invalidates, pins changed or not, and an estimate above
+the routed delay hides hold. B0's ECO now reads A0's extraction again after
+the slew repair and after the hold repair for every net whose pins are
+unchanged (f2bb177, ``flow/scripts/spef_subset.py``). In the same scratch
+session the path then read -3.07 ps after the hold repair, and the ECO's
+delay-cell rounds put a delay cell at 39 endpoints that the repair had left
+under its margin; its worst hold after them was +2.53 ps at FF. The
+grade's ECO got the same step before its first run on the changed RTL. B0
+is built again from this A0 with it (section *B0, second build*).
