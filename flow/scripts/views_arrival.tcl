@@ -6,7 +6,7 @@ source $scripts/corners.tcl
 source $scripts/checks.tcl
 source $scripts/port_slack.tcl
 read_corner_libraries [list $corner_name $corner]
-if {[info exists ::env(VIEWS_SLVT)] && $::env(VIEWS_SLVT)} {
+if {[info exists ::env(VIEWS_SLVT)] && $::env(VIEWS_SLVT) ne "" && $::env(VIEWS_SLVT)} {
   source $scripts/../grade/vt.tcl
   read_slvt_libraries [list $corner_name $corner]
 }

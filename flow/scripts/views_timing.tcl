@@ -7,7 +7,7 @@ source $scripts/corners.tcl
 source $scripts/checks.tcl
 source $scripts/port_slack.tcl
 read_corner_libraries [list $corner_name $corner]
-if {[info exists ::env(VIEWS_SLVT)] && $::env(VIEWS_SLVT)} {
+if {[info exists ::env(VIEWS_SLVT)] && $::env(VIEWS_SLVT) ne "" && $::env(VIEWS_SLVT)} {
   source $scripts/../grade/vt.tcl
   read_slvt_libraries [list $corner_name $corner]
 }
@@ -15,7 +15,7 @@ if {[info exists ::env(VIEWS_SLVT)] && $::env(VIEWS_SLVT)} {
 # NETLIST AND PARASITICS
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-if {[info exists ::env(VIEWS_SLVT)] && $::env(VIEWS_SLVT)} {
+if {[info exists ::env(VIEWS_SLVT)] && $::env(VIEWS_SLVT) ne "" && $::env(VIEWS_SLVT)} {
   read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 }
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_128x64} {
