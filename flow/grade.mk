@@ -85,7 +85,7 @@ $(GRADE_BUILD)/route.odb: $(GRADE_BUILD)/route.stamp
 # took as long as a full route and stopped on DRT-1231 at a kept net's pin.
 GRADE_ECO_ROUTE_ATTEMPTS ?= 1
 $(GRADE_BUILD)/eco.stamp: $(GRADE_BUILD)/route.odb FORCE
-	$(call content_stamp,$(GRADE_BUILD)/route.odb $(GRADE_SCRIPTS)/eco.tcl $(SCRIPTS)/spef_subset.py $(GRADE_SCRIPTS)/eco_route.tcl $(GRADE_SCRIPTS)/eco_report.tcl $(GRADE_SCRIPTS)/fillers.tcl $(GRADE_SCRIPTS)/slvt_swap.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/extract_spef.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/checks.tcl $(SCRIPTS)/report.tcl $(GRADE_COMMON),$(GRADE_ECO_HOLD_MARGIN_PS) $(ECO_CLOCK_SLEW_PS) $(GRADE_ECO_ROUTE_ATTEMPTS))
+	$(call content_stamp,$(GRADE_BUILD)/route.odb $(GRADE_SCRIPTS)/eco.tcl $(SCRIPTS)/spef_subset.py $(GRADE_SCRIPTS)/eco_route.tcl $(GRADE_SCRIPTS)/eco_report.tcl $(GRADE_SCRIPTS)/fillers.tcl $(GRADE_SCRIPTS)/slvt_swap.tcl $(GRADE_SCRIPTS)/size_setup.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/extract_spef.tcl $(SCRIPTS)/corners.tcl $(SCRIPTS)/checks.tcl $(SCRIPTS)/report.tcl $(GRADE_COMMON),$(GRADE_ECO_HOLD_MARGIN_PS) $(ECO_CLOCK_SLEW_PS) $(GRADE_ECO_ROUTE_ATTEMPTS))
 
 $(GRADE_BUILD)/final.odb: $(GRADE_BUILD)/eco.stamp
 	EXTRACT_DB=$(GRADE_BUILD)/route.odb EXTRACT_SPEF=$(GRADE_BUILD)/route.spef \

@@ -7,6 +7,7 @@ source $scripts/report.tcl
 source $scripts/extract.tcl
 source [file dirname [info script]]/vt.tcl
 source [file dirname [info script]]/slvt_swap.tcl
+source [file dirname [info script]]/size_setup.tcl
 source [file dirname [info script]]/eco_report.tcl
 read_corner_libraries {slow SS typical TT fast FF}
 read_slvt_libraries {slow SS typical TT fast FF}
@@ -155,15 +156,17 @@ global_route -start_incremental
 # the net's pins as they were. The estimate of a long net exceeds its routed wire delay, and so hides
 # hold misses: in revision B0's ECO on run 23's A0, the hold repair left a 60 um input net with an
 # estimate 6 ps slower than its routed wire, saw the endpoint behind it at +4.6 ps, and sign-off found
-# -3.2 ps at FF. Before hold is repaired and before its endpoints are judged, every net whose
-# signature is unchanged therefore takes the routed parasitics again; the nets that the edits made or
-# changed keep their estimates.
+# -3.2 ps at FF. Before setup is sized, before hold is repaired and before the hold endpoints are
+# judged, every net whose pins are the same pins by name, on a resized cell too, therefore takes the
+# routed parasitics again, since its wires stand until the ECO's route; the nets that the edits made or
+# whose pins they changed keep their estimates.
 proc read_unchanged_parasitics {block signatures build scripts} {
   set changed {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    if {![dict exists $signatures $name]
+        || [lmap pin [dict get $signatures $name] {lindex $pin 0}] ne [lmap pin [net_signature $net] {lindex $pin 0}]} {
       lappend changed $name
     }
   }
@@ -199,6 +202,9 @@ repair_design -slew_margin 10 -cap_margin 5
 repair_timing -setup -skip_last_gasp -max_buffer_percent 2 -skip_pin_swap -skip_buffer_removal
 set slvt_swapped [swap_paths_to_slvt $::env(GRADE_SLVT_MARGIN_PS) $::env(GRADE_SLVT_MAX_PCT) 2 ""]
 read_unchanged_parasitics $block $signatures $build $scripts
+set setup_sized [size_setup_paths 5 12]
+puts "ECO: $setup_sized cells resized for setup"
+report_wns
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 5 -max_buffer_percent 5 \
   -skip_buffer_removal
 
