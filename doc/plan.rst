@@ -1886,11 +1886,20 @@ the extracted layout as A0's does, with three differences. It reads its
 constraints after the parasitics, as B0's ECO does, so that its port budgets
 take the reference register that sign-off takes. It repairs signal slew
 against 117 ps, 10% under the grade's 130 ps. And it swaps Vt and repairs
-setup before hold, as above. Before its hold repair and again before its
-delay-cell rounds it reads the routed extraction again for every net whose
-pins are unchanged, as B0's ECO does (Revision B0, ECO steps), since the
-earlier repairs leave some of those nets on placement estimates that hide
-hold.
+setup before hold, as above. After the Vt swap, again after the hold
+repair, it reads the routed extraction again for every net whose pins are
+the same by name, a resized cell's too, as B0's ECO does (Revision B0, ECO
+steps), since the repairs leave some of those nets on placement estimates
+that hide hold and overstate setup. The resizer's setup repair judges each
+resize on such estimates of the nets round the cell, and on run 24's layout
+it stopped at -8.1 ps on two ``fill_valid`` paths into the pool's
+``beat_load_q``, worse than the -6.3 ps it started from. After the swap the
+ECO therefore sizes cells on the worst setup path through the database
+(``flow/grade/size_setup.tcl``): each round tries every other drive of each
+combinational cell on that path, keeps the change that gains the endpoint
+most without lowering the block's worst setup or hold slack, and stops at
++5 ps or when no change gains 0.1 ps. On run 24's routed database that took
+the two endpoints from -6.29 ps to +2.18 ps in five changes.
 The edit session notes each net's pins (cell, master, place and
 orientation) before the edits and lists every net whose pins differ after
 them, with every new net. It writes its database with all old wires kept
