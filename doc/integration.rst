@@ -560,6 +560,21 @@ Against run 13's views the LEF, netlist, SDC files and all three timing
 models are equal byte for byte, the SPEF files differ in their ``*DATE``
 line only, and the GDS files are equal by KLayout's ``LayoutDiff``.
 
+Run 23
+~~~~~~
+
+``make views`` and ``make views-b0`` (``VIEWS_JOBS=4``) ran on run 23's
+build, the changed RTL's A0 and B0 (B0's second build, at f2bb177), after
+the views' SLVT switch was mended for A0 and B0 (an empty ``VIEWS_SLVT``
+had stopped ``views_arrival.tcl``). Every read-back passed: each GDS
+(129.9 MB for A0, 130.2 MB for B0) has one top cell of 245 x 245 µm with the
+L alone on 100/0, the die square alone on 235/0, no mask shape in the notch
+and 41 layers, all the kit's; each LEF (82.7 kB) has the L's obstructions;
+the six SDCs of each read back with the sign-off slacks; and each of the 290
+clock-to-output arcs is slower at SS than at TT than at FF (largest 1,002.4,
+719.2 and 559.3 ps for A0). These views replace run 14's, which belong to
+release 1.0.1's layouts.
+
 Speed grade ``taipan_tex_1200``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

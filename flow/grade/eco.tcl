@@ -224,6 +224,27 @@ proc add_delay_cell {iterm cell name net_name} {
   $delay setPlacementStatus PLACED
 }
 
+# HOLD BUFFERS THAT COST SETUP
+# The hold repair is asked to keep 5 ps of setup, yet in run 24's first full ECO it put a 59 ps delay
+# cell on req_valid's input net, where every hold path had 33 ps to spare before the ECO, and the
+# routed layout then missed setup by 25 ps at the admission clock gates' enables (why the repair chose
+# that net was not found). Every hold buffer that this repair added and that a setup path under the
+# margin passes through is removed again; the delay-cell rounds below then treat each endpoint that
+# is left short of hold at its own pin.
+set costly {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] || ![string match hold* $name]} continue
+  set path [lindex [find_timing_paths -path_delay max -through [get_pins $name/Y]] 0]
+  if {$path ne "" && [get_property $path slack] < 5.0} {
+    lappend costly $name
+  }
+}
+if {[llength $costly]} {
+  remove_buffers {*}$costly
+}
+puts "ECO: [llength $costly] hold buffers removed for setup: $costly"
+
 read_unchanged_parasitics $block $signatures $build $scripts
 
 # Hold repair can leave a few endpoints, as the global-route stage of run 7 left scan inputs and a
