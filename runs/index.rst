@@ -278,14 +278,14 @@ mode; hold is at FF. Area is cells and macros.
      - 10,233.4 (cells)
      - ``r22_grade_single.rst``
    * - 23
-     - 9ff2f9e to 9368142, from a clean clone
-     - A0 and B0 on the changed RTL: global route after the GRT-0228 fallback, detailed route 0 violations; the routed ECO with its constraints after the parasitics, full reroute 0 violations; every own check and ``SIGNOFF PASS`` (27 checks) for A0; B0's ECO stopped on RSZ-3006 and runs again
-     - +4.5 (A0, sign-off)
+     - 9ff2f9e to f2bb177, from a clean clone
+     - A0 and B0 on the changed RTL: global route after the GRT-0228 fallback, detailed route 0 violations; the routed ECO with its constraints after the parasitics, full reroute 0 violations; every own check and ``SIGNOFF PASS`` (27 checks) for A0; B0's first build failed hold by 3.2 ps (an estimate in its ECO), its second (f2bb177) every own check and ``SIGNOFF PASS`` (28 checks); views of both read back
+     - +4.5 (A0), +7.8 (B0), sign-off
      - 0 (sign-off)
-     - +1.3 (A0, sign-off)
+     - +1.3 (A0), +2.3 (B0), sign-off
      - 0
      - 0 (sign-off)
-     - 10,326.1 (A0 cells)
+     - 10,326.1 (A0 cells), 10,378.1 (B0 cells)
      - ``r23_mended_rtl.rst``
    * - 24
      - 9ff2f9e to f60ef3e, from a clean clone

@@ -169,3 +169,83 @@ delay-cell rounds put a delay cell at 39 endpoints that the repair had left
 under its margin; its worst hold after them was +2.53 ps at FF. The
 grade's ECO got the same step before its first run on the changed RTL. B0
 is built again from this A0 with it (section *B0, second build*).
+
+B0, second build
+----------------
+
+The clone was brought to f2bb177 and ``make signoff-b0 THREADS=8
+CHECK_JOBS=4 SIGNOFF_ARGS=--record`` ran again; only B0's stages reran, A0's
+stamps being unchanged. The ECO repaired 80 slew misses (130 buffers, 6
+resized) and read A0's extraction again for 73,618 nets (206 kept their
+estimates); its hold repair found 324 endpoints and added 322 buffers; the
+second re-read (73,298 nets from the SPEF, 853 on estimates) then showed
+endpoints under the margin, and the rounds put a delay cell at 39 of them;
+setup took 1 buffer. 503 cells added or resized, 921 nets lost their wires.
+
+.. list-table:: B0 route attempts (eight threads)
+   :header-rows: 1
+
+   * - Attempt
+     - Router
+     - Result
+   * - 1
+     - 18 min 16 s, peak 26.7 GB
+     - 13 violations; their 13 kept nets go to the next attempt
+   * - 2
+     - 10 min 43 s, peak 19.7 GB
+     - 935 routed nets; 1 marker between a routed net and another; its kept net goes on
+   * - 3
+     - 10 min 6 s, peak 19.6 GB
+     - 936 routed nets beside 73,332 with A0's wires; no marker between a routed net and another
+
+The finishing session's own extraction gave hold +2.30 ps at FF (``clk``)
+and +3.08 ps (``axi_clk``), setup +6.48 ps at SS. Every own check passed:
+touched 503 of 73,219 instances (0.692%, limit 2%; 497 added, 6 resized),
+SRAM placement and clock tree equal to A0's, clock-tree slew at three
+corners in both modes (worst clock pin 64.5 ps at SS; ``clk`` insertion
+mean 497.2 ps, spread 67.5 ps), cell mix (5,455 hold buffers, 5.35% of cell
+area, limit 8%; 3,779 on scan inputs), B0 margin ("nothing left"), and the
+reset and scan netlist simulations (16 chains). ``signoff run
+signoff/taipan_tex_b0.toml -j 8 -D a0=build/flow -D b0=build/b0 --record``:
+``SIGNOFF PASS taipan_tex-b0: 28 passed; not applicable: lock, antenna,
+rebuilt, levels, faults, record``.
+
+.. list-table:: B0 sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Run 23, second build
+     - First build (failed)
+     - Release 1.0.1 (run 9)
+   * - setup at SS
+     - +7.8 ps
+     - +14.2 ps
+     - +22.7 ps
+   * - hold at FF (limit 0 over 10 ps uncertainty)
+     - +2.3 ps
+     - -3.2 ps
+     - +0.8 ps
+   * - signal slew at SS (limit 130 ps)
+     - 118.3 ps
+     - not recorded
+     - 121.8 ps
+   * - port registers' clock arrival from the mean, SS (limit 47.15 ps)
+     - 39.6 ps
+     - not recorded
+     - 38.8 ps
+   * - static IR drop, VDD and VSS (estimate)
+     - 1.46%, 1.60%
+     - not recorded
+     - 1.51%, 1.58%
+   * - workload power at TT (estimate)
+     - 94.73 mW
+     - 94.73 mW
+     - 95.01 mW
+   * - cell area
+     - 10,378.1 µm²
+     - 10,376 µm²
+     - 10,396.3 µm²
+
+Summary, drop maps, worst paths and hold-buffer places: ``runs/b0/``. Final
+layout: ``r23_b0_final.png``. ``make views`` and ``make views-b0`` on these
+layouts passed every read-back (integration notes, Hand-off views, Run 23).

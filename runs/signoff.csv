@@ -23,18 +23,18 @@ taipan_tex-b0,bench_hit_latency_cycles,21
 taipan_tex-b0,bench_hit_samples_per_kcycle,1000
 taipan_tex-b0,bench_steady_end_ns,17656
 taipan_tex-b0,bench_steady_start_ns,13794
-taipan_tex-b0,cell_area_um2,10396.3
+taipan_tex-b0,cell_area_um2,10378.1
 taipan_tex-b0,core_area_um2,58944.1
 taipan_tex-b0,die_area_um2,60025
 taipan_tex-b0,excepted_endpoints,0
 taipan_tex-b0,exceptions,2
-taipan_tex-b0,hold_slack_ns,0.000785
+taipan_tex-b0,hold_slack_ns,0.002297
 taipan_tex-b0,period_ns,0.943
-taipan_tex-b0,power_mw,95.0096
-taipan_tex-b0,setup_slack_ns,0.022741
-taipan_tex-b0,synth_cells,63503
-taipan_tex-b0,timed_endpoints,45600
-taipan_tex-b0,wire_length_um,472243
+taipan_tex-b0,power_mw,94.7303
+taipan_tex-b0,setup_slack_ns,0.007763
+taipan_tex-b0,synth_cells,63469
+taipan_tex-b0,timed_endpoints,45604
+taipan_tex-b0,wire_length_um,474887
 taipan_tex_1200,bench_cycles,28334
 taipan_tex_1200,bench_fill_samples_per_kcycle,962
 taipan_tex_1200,bench_hit_latency_cycles,20

@@ -14,8 +14,8 @@ RTL freeze). The layouts:
 - **A0**, closed at 1.06 GHz (943 ps) at the slow corner, built from the
   changed RTL and signed off by run 23;
 - **B0**, the ECO on A0's routed database with 10 ps hold uncertainty and a
-  130 ps signal slew limit: its build on run 23's A0 is under way and not
-  yet signed off;
+  130 ps signal slew limit, built on run 23's A0 and signed off by run 23's
+  second B0 build;
 - **`taipan_tex_1200`**, the speed grade: the same RTL, macros, outline and
   pin edges, closed at 1.2 GHz (833 ps `clk`, 1,666 ps `axi_clk`) under B0's
   hold and slew rules, built from the RTL with its own clock tree, Vt mix
@@ -38,33 +38,31 @@ The release history is in [`CHANGES.rst`](CHANGES.rst), the run table in
 
 ## Targets and results
 
-A0: run 23, sign-off's figures on the changed RTL (clean clone, eight
-threads, built through d2a6412). B0 and the grade: release 1.1's figures,
-of the RTL before 9ff2f9e (B0: run 9's layout, built at 889584f and
-repeated byte for byte by runs 11, 13, 14 and 21; grade: run 20, repeated
-by run 22). The last column says whether a figure is sign-off's or an own
+A0 and B0: run 23, sign-off's figures on the changed RTL (clean clone,
+eight threads; A0 built through d2a6412, B0 at f2bb177). The grade: release
+1.1's figures, of the RTL before 9ff2f9e (run 20, repeated by run 22). The last column says whether a figure is sign-off's or an own
 check's. Sign-off calls setup at SS, the static IR drop and the workload
 power estimates, since the SRAM timing views are typical only and the SRAM
 power is assumed.
 
-| Target | Specification | A0 (run 23) | B0 (release 1.1) | `taipan_tex_1200` (release 1.1) | Source |
+| Target | Specification | A0 (run 23) | B0 (run 23) | `taipan_tex_1200` (release 1.1) | Source |
 | --- | --- | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps; grade 833 ps | +4.5 ps (estimate) | +22.7 ps (estimate) | +7.4 ps (estimate) | sign-off, recorded; estimate (SRAM timing view typical only) |
-| Hold, every mode and corner | A0 5 ps, B0 and grade 10 ps uncertainty, 30 ps between clocks | +1.3 ps at FF | +0.8 ps at FF | +3.1 ps at FF | sign-off, recorded |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps; grade 833 ps | +4.5 ps (estimate) | +7.8 ps (estimate) | +7.4 ps (estimate) | sign-off, recorded; estimate (SRAM timing view typical only) |
+| Hold, every mode and corner | A0 5 ps, B0 and grade 10 ps uncertainty, 30 ps between clocks | +1.3 ps at FF | +2.3 ps at FF | +3.1 ps at FF | sign-off, recorded |
 | Hit throughput | one sample per cycle; grade 1000 hit samples per kilocycle | 1000 | 1000 | 1000 (at 0.833 ns) | sign-off bench |
 | Hit latency | at most 22 cycles | 21 cycles | 21 cycles | 20 cycles | sign-off bench |
-| Signal slew | A0 180 ps, B0 and grade 130 ps | 143.2 ps at SS | 121.8 ps at SS | 126.8 ps at SS | sign-off |
-| Clock-net slew at every tree pin | 100 ps at SS | 64.4 ps | 83.6 ps | 89.5 ps | own check |
-| Port registers' clock arrival | within 5% of the period of the mean (grade 41.65 ps) | 39.5 ps at SS | 38.8 ps at SS | 21.7 ps at SS | sign-off |
-| Clock insertion at SS, `clk` | (plan) | mean 496.9 ps, spread 67.3 ps | 497.1 ps (tree frozen) | mean 410.6 ps, spread 45.4 ps | own check |
+| Signal slew | A0 180 ps, B0 and grade 130 ps | 143.2 ps at SS | 118.3 ps at SS | 126.8 ps at SS | sign-off |
+| Clock-net slew at every tree pin | 100 ps at SS | 64.4 ps | 64.5 ps | 89.5 ps | own check |
+| Port registers' clock arrival | within 5% of the period of the mean (grade 41.65 ps) | 39.5 ps at SS | 39.6 ps at SS | 21.7 ps at SS | sign-off |
+| Clock insertion at SS, `clk` | (plan) | mean 496.9 ps, spread 67.3 ps | mean 497.2 ps, spread 67.5 ps (tree frozen) | mean 410.6 ps, spread 45.4 ps | own check |
 | SLVT share of cells | at most 28% | 0% | 0% | 1.53% (1,090 of 71,208) | own check |
-| Hold buffers, share of cell area | A0 6%, B0 8%, grade 6% | 5.03% (5,089) | 5.42% (5,518, 3,468 on scan inputs) | 1.77% (1,779, 102 on scan inputs) | own check |
+| Hold buffers, share of cell area | A0 6%, B0 8%, grade 6% | 5.03% (5,089) | 5.35% (5,455, 3,779 on scan inputs) | 1.77% (1,779, 102 on scan inputs) | own check |
 | Starting utilization | 52% of the L | 51.71% | | 51.74% | own check |
 | Die area (bounding box) | at most 60,025 µm² | 60,025 µm² | the same | the same | sign-off |
-| Static IR drop | at most 3% per rail (grade: 3.4 and 1.14 mW macros) | 1.48% VDD, 1.60% VSS (estimate) | 1.51% VDD, 1.58% VSS (estimate) | 1.72% VDD, 1.53% VSS (estimate) | sign-off; estimate (SRAM power assumed) |
-| Power, workload at TT | (reported) | 94.71 mW (estimate) | 95.01 mW (estimate) | 111.96 mW (estimate) | sign-off, recorded; estimate (SRAM power assumed) |
-| Registers proved against the RTL | every register | 10,761 of 10,763, 2 on random runs | 10,760 of 10,762, 2 on random runs | 33,743 of 33,745 compare points, 2 on random runs | sign-off `equiv` and `rtl` |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30, 17 of 20; 99.47% and 98.83% | 30 of 30, 17 of 20; 99.46% and 98.81% | the same bench and RTL as B0 | sign-off |
+| Static IR drop | at most 3% per rail (grade: 3.4 and 1.14 mW macros) | 1.48% VDD, 1.60% VSS (estimate) | 1.46% VDD, 1.60% VSS (estimate) | 1.72% VDD, 1.53% VSS (estimate) | sign-off; estimate (SRAM power assumed) |
+| Power, workload at TT | (reported) | 94.71 mW (estimate) | 94.73 mW (estimate) | 111.96 mW (estimate) | sign-off, recorded; estimate (SRAM power assumed) |
+| Registers proved against the RTL | every register | 10,761 of 10,763, 2 on random runs | 33,746 of 33,748 compare points, 2 on random runs | 33,743 of 33,745 compare points, 2 on random runs | sign-off `equiv` and `rtl` |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30, 17 of 20; 99.47% and 98.83% | the same bench and RTL as A0 | the same bench and RTL as B0 | sign-off |
 
 ## Closed and open
 
@@ -81,19 +79,27 @@ Closed:
   THREADS=8` in a clean clone, `SIGNOFF PASS` (27 checks), every own check
   passing. Record: `runs/r23_mended_rtl.rst`; summary, drop maps and worst
   paths in `runs/a0/`.
+- B0 on the changed RTL (`signoff/taipan_tex_b0.toml`): run 23's second B0
+  build, on run 23's A0 at f2bb177, `SIGNOFF PASS` (28 checks), every own
+  check passing. Its first build failed sign-off by 3.2 ps of hold at FF on
+  one input path that its ECO had judged on a placement estimate; B0's ECO
+  now reads A0's extraction again for every net whose pins its repairs
+  left unchanged. Record: `runs/r23_mended_rtl.rst`; summary, drop maps,
+  worst paths and hold-buffer places in `runs/b0/`.
+- Hand-off views of run 23's A0 and B0 (`make views`, `make views-b0`):
+  every read-back passes (integration notes, Hand-off views).
 - CI: `.ci/run` with an empty HOME and only the system's directories on
-  the `PATH`, from a clean clone of 126218c: 11 passed, 0 failed, in 14 min
-  39 s at nice 10 beside A0's routed ECO (A0's flow through global placement
-  796 s and its early sign-off run 79 s in one lane; the other steps in the
-  other). CI leaves out the grade's placement, tree, routes, ECO, own
+  the `PATH`, from a clean clone of 12e82cb: 11 passed, 0 failed, in 17 min
+  36 s at nice 10 beside the grade's detailed route (A0's flow through
+  global placement 988 s and its early sign-off run 69 s in one lane; the
+  other steps in the other). Later commits change the grade's ECO scripts,
+  the views' SLVT switch, documents and records, none of which CI runs
+  except the documents (`make docs` passes). CI leaves out the grade's placement, tree, routes, ECO, own
   checks, netlist simulations and full sign-off run, which `make
   signoff-1200` runs.
 
 Open:
 
-- B0 on the changed RTL: its ECO on run 23's A0 stopped once (RSZ-3006, a
-  buffer in front of a clock gate's enable, mended in 9368142) and runs
-  again; not signed off.
 - The speed grade on the changed RTL: global route reached with setup WNS
   -10.16 ps at SS on estimates, on `fill_valid` input paths (run 24);
   detailed route, routed ECO and sign-off not run.
