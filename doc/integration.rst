@@ -9,11 +9,12 @@ and west edges. These notes give what a parent needs in order to place, clock,
 reset, constrain, power and check the block, and say what each hand-off view
 was built from.
 
-Revisions A0 and B0 are signed off: one ``make signoff`` from a clean
-checkout (run 11) gave SIGNOFF PASS for both, with the same databases as run
-9. ``make views`` builds A0's views and ``make views-b0`` B0's, from each
-revision's database and SDCs (section Hand-off views); both were built from
-run 9's databases and again from run 11's.
+Revisions A0 and B0 of the RTL as changed at 9ff2f9e are signed off by run
+23 (SIGNOFF PASS for A0 and for B0's second build). ``make views`` builds
+A0's views and ``make views-b0`` B0's, from each revision's database and
+SDCs (section Hand-off views); both were built from run 23's databases.
+Release 1.1's views, of the RTL before that change, were built from runs 9,
+11, 13 and 14 and from the grade's run 20.
 
 Outline and pins
 ----------------
