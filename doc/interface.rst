@@ -427,8 +427,8 @@ ENABLE gates only ``req_ready``. While it is 0, queued requests still reissue
 and return their results, walks go on, and a pending invalidate completes.
 
 The counter clear acts on every counter at one ``clk`` edge. Request and
-result handshakes from the fourth ``clk`` edge after the later of the write's
-AW and W handshakes are counted, and earlier ones are not.
+result handshakes from the ``clk`` edge that raises the write's
+``axil_bvalid`` are counted, and earlier ones are not.
 
 An invalidate waits until the walker is idle and, after a walk, until the
 head of the replay queue (the oldest queued request) has reissued once or the
