@@ -156,10 +156,17 @@ global_route -start_incremental
 # the net's pins as they were. The estimate of a long net exceeds its routed wire delay, and so hides
 # hold misses: in revision B0's ECO on run 23's A0, the hold repair left a 60 um input net with an
 # estimate 6 ps slower than its routed wire, saw the endpoint behind it at +4.6 ps, and sign-off found
-# -3.2 ps at FF. Before setup is sized, before hold is repaired and before the hold endpoints are
-# judged, every net whose pins are the same pins by name, on a resized cell too, therefore takes the
-# routed parasitics again, since its wires stand until the ECO's route; the nets that the edits made or
-# whose pins they changed keep their estimates.
+# -3.2 ps at FF. After a clock leaf is split, before setup is sized, before hold is repaired and
+# before the hold endpoints are judged, every net whose pins are the same pins by name, on a resized
+# cell too, therefore takes the routed parasitics again, since its wires stand until the ECO's route;
+# the nets that the edits made or whose pins they changed take their placement estimates. read_spef
+# drops the parasitics of every net that its file does not hold, so the estimates are written
+# (estimate_parasitics -spef_file, one file a corner) and merged into each corner's copy of the routed
+# extraction in their nets' place (flow/scripts/spef_subset.py). Read without them, those nets had no
+# wire at all: in run 24's second ECO, the slew repair's two 50 um repeater nets on req_valid's path
+# read as bare pins, u_admission.ready_q's hold read -1.1 ps where it was +37.5 ps, the hold repair
+# put a 59 ps delay cell on req_valid, and the routed layout missed setup by 25 ps at the admission
+# clock gates' enables.
 proc read_unchanged_parasitics {block signatures build scripts} {
   set changed {}
   foreach net [$block getNets] {
@@ -173,23 +180,23 @@ proc read_unchanged_parasitics {block signatures build scripts} {
   set drop [open $build/spef_drop.txt w]
   puts $drop [join $changed \n]
   close $drop
-  puts [exec $::env(PYTHON_EXE) $scripts/spef_subset.py --spef $build/route.spef \
-          --drop $build/spef_drop.txt --out $build/route_unchanged.spef]
+  estimate_parasitics -placement -spef_file $build/estimates.spef
   foreach corner {slow typical fast} {
+    puts [exec $::env(PYTHON_EXE) $scripts/spef_subset.py --spef $build/route.spef \
+            --drop $build/spef_drop.txt --estimates $build/estimates_$corner.spef \
+            --out $build/route_unchanged.spef]
     read_spef -corner $corner $build/route_unchanged.spef
+    file delete $build/estimates_$corner.spef $build/route_unchanged.spef
   }
-  file delete $build/spef_drop.txt $build/route_unchanged.spef
-  puts "ECO: [llength $changed] nets keep their estimates; the others take the routed parasitics"
+  file delete $build/spef_drop.txt
+  puts "ECO: [llength $changed] nets take their estimates; the others take the routed parasitics"
 }
 
 # Clock leaves first, so that hold is repaired on the tree as it will stand. The split is made in the
-# database, which leaves the estimator out of step (EST-0104 in the next repair), so the estimate and
-# the SPEF are read again. The split nets' moved pins are no longer on them (STA-1651 warnings).
+# database, which leaves the estimator out of step (EST-0104 in the next repair), so the parasitics
+# are read again: the split nets and their new branches take estimates, the rest the routed ones.
 if {[split_clock_leaves $::env(ECO_CLOCK_SLEW_PS)] > 0} {
-  estimate_parasitics -placement
-  foreach corner {slow typical fast} {
-    read_spef -corner $corner $build/route.spef
-  }
+  read_unchanged_parasitics $block $signatures $build $scripts
 }
 
 # Signal slew is repaired against 117 ps, 10% under the grade's 130 ps, since routing again moves the
@@ -225,12 +232,9 @@ proc add_delay_cell {iterm cell name net_name} {
 }
 
 # HOLD BUFFERS THAT COST SETUP
-# The hold repair is asked to keep 5 ps of setup, yet in run 24's first full ECO it put a 59 ps delay
-# cell on req_valid's input net, where every hold path had 33 ps to spare before the ECO, and the
-# routed layout then missed setup by 25 ps at the admission clock gates' enables (why the repair chose
-# that net was not found). Every hold buffer that this repair added and that a setup path under the
-# margin passes through is removed again; the delay-cell rounds below then treat each endpoint that
-# is left short of hold at its own pin.
+# The hold repair is asked to keep 5 ps of setup. Every hold buffer that it added and that a setup
+# path under that margin passes through is removed again; the delay-cell rounds below then treat each
+# endpoint that is left short of hold at its own pin.
 set costly {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

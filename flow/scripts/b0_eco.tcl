@@ -47,7 +47,13 @@ set pins_before [net_pins $block]
 # hold misses: in run 23's B0 the hold repair left fill_valid's 60 um input net (net10007) with an
 # estimate 6 ps slower than its routed wire, saw u_mem_port.owed_q[0] at +4.6 ps, and sign-off found
 # -3.2 ps at FF. Every net whose pins are unchanged therefore takes A0's extracted parasitics again
-# before the hold endpoints are judged. The nets that the repairs made or changed keep their estimates.
+# before the hold endpoints are judged, and the nets that the repairs made or changed take their
+# placement estimates. read_spef drops the parasitics of every net that its file does not hold, so
+# the estimates are written (estimate_parasitics -spef_file, one file a corner) and merged into each
+# corner's copy of A0's extraction in their nets' place (flow/scripts/spef_subset.py). Read without
+# them, those nets had no wire at all: in the speed grade's ECO of run 24, two new 50 um repeater nets
+# on req_valid's path read as bare pins, the hold repair put a 59 ps delay cell there, and the routed
+# layout missed setup by 25 ps.
 proc read_unchanged_parasitics {block pins_before build scripts} {
   set changed {}
   dict for {name pins} [net_pins $block] {
@@ -58,13 +64,16 @@ proc read_unchanged_parasitics {block pins_before build scripts} {
   set drop [open $build/spef_drop.txt w]
   puts $drop [join $changed \n]
   close $drop
-  puts [exec $::env(PYTHON_EXE) $scripts/spef_subset.py --spef $build/a0.spef \
-          --drop $build/spef_drop.txt --out $build/a0_unchanged.spef]
+  estimate_parasitics -placement -spef_file $build/estimates.spef
   foreach corner {slow typical fast} {
+    puts [exec $::env(PYTHON_EXE) $scripts/spef_subset.py --spef $build/a0.spef \
+            --drop $build/spef_drop.txt --estimates $build/estimates_$corner.spef \
+            --out $build/a0_unchanged.spef]
     read_spef -corner $corner $build/a0_unchanged.spef
+    file delete $build/estimates_$corner.spef $build/a0_unchanged.spef
   }
-  file delete $build/spef_drop.txt $build/a0_unchanged.spef
-  puts "B0: [llength $changed] nets keep their estimates; the others take A0's extracted parasitics"
+  file delete $build/spef_drop.txt
+  puts "B0: [llength $changed] nets take their estimates; the others take A0's extracted parasitics"
 }
 
 # A0 was extracted in a session of its own (flow/scripts/extract_spef.tcl), since extraction rewrites

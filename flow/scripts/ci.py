@@ -14,6 +14,7 @@ THREADS = "8"
 
 OTHER_STEPS = [
     ("model self-check", ["python3", "model/test_model.py"]),
+    ("SPEF merge of the routed ECOs", ["python3", "flow/tests/test_spef_subset.py"]),
     ("cases regenerated", ["bash", "-c",
         "rm -rf build/ci/cases && python3 model/gen_cases.py --output build/ci/cases > /dev/null"
         " && diff -r -q build/ci/cases tests/cases"]),
