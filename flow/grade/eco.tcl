@@ -211,6 +211,9 @@ set slvt_swapped [swap_paths_to_slvt $::env(GRADE_SLVT_MARGIN_PS) $::env(GRADE_S
 read_unchanged_parasitics $block $signatures $build $scripts
 set setup_sized [size_setup_paths 5 12]
 puts "ECO: $setup_sized cells resized for setup"
+# The sizing swaps masters in the database, after the estimator has run, which stops the next repair
+# (EST-0104), so the parasitics are read again first.
+read_unchanged_parasitics $block $signatures $build $scripts
 report_wns
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin 5 -max_buffer_percent 5 \
   -skip_buffer_removal
@@ -268,6 +271,8 @@ for {set round 0} {$round < 3} {incr round} {
     incr hold_patches
     add_delay_cell [sta::sta_to_db_pin $pin] $cell eco_hold_$hold_patches eco_hold_net_$hold_patches
   }
+  # The new cells' nets take their estimates before the next round judges the endpoints.
+  read_unchanged_parasitics $block $signatures $build $scripts
 }
 puts "ECO: $hold_patches delay cells at hold endpoints that repair left"
 global_connect

@@ -183,6 +183,10 @@ for {set round 0} {$round < 3} {incr round} {
     incr hold_patches
     add_delay_cell [sta::sta_to_db_pin $pin] $cell hold_b0_$hold_patches hold_b0_net_$hold_patches
   }
+  # The new cells' nets take their estimates before the next round judges the endpoints. The cells are
+  # made in the database after the estimator has run, which would also stop the setup repair below
+  # (EST-0104) without this.
+  read_unchanged_parasitics $block $pins_before $build $scripts
 }
 puts "B0: $hold_patches delay cells at hold endpoints that repair left"
 
