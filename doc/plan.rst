@@ -1414,14 +1414,20 @@ ECO steps
    gets a delay cell. A repair gives every net whose parasitics it
    invalidates a placement estimate, whether or not it changes the net's
    pins, and the estimate of a long net exceeds its routed wire delay, which
-   hides hold. After the slew repair and again after the hold repair, every
-   net whose pins are unchanged therefore takes A0's extraction again
-   (``flow/scripts/spef_subset.py`` copies the SPEF without the nets that the
-   repairs made or changed), so that the hold repair and the delay-cell
-   rounds judge the kept nets on their wires. Without it, run 23's B0 left
+   hides hold. After the slew repair, after the hold repair and after each
+   round of delay cells, every net whose pins are unchanged therefore takes
+   A0's extraction again, so that the hold repair and the delay-cell rounds
+   judge the kept nets on their wires. Without it, run 23's B0 left
    ``fill_valid`` to ``u_mem_port.owed_q[0]`` at -3.2 ps at FF, which the
-   ECO saw at +4.6 ps on an estimate of the path's 60 µm input net. The unchanged cells are locked while the changed ones
-   are legalized with a site of padding on each side. The changed cells' nets
+   ECO saw at +4.6 ps on an estimate of the path's 60 µm input net. The
+   nets that the repairs made or changed keep placement estimates:
+   ``read_spef`` drops every net that its file does not hold, so the
+   estimates are written for each corner (``estimate_parasitics
+   -spef_file``) and ``flow/scripts/spef_subset.py`` puts them in those
+   nets' place in a copy of the extraction. Read without them, those nets
+   had no wire at all (run 24's record). The unchanged cells are locked
+   while the changed ones are legalized with a site of padding on each
+   side. The changed cells' nets
    lose their wires and get new guides from the incremental global route.
 3. ``flow/scripts/b0_route_prep.tcl`` frees any further nets that an earlier
    attempt named and writes the layout as DEF with every net's guides.
@@ -1886,11 +1892,15 @@ the extracted layout as A0's does, with three differences. It reads its
 constraints after the parasitics, as B0's ECO does, so that its port budgets
 take the reference register that sign-off takes. It repairs signal slew
 against 117 ps, 10% under the grade's 130 ps. And it swaps Vt and repairs
-setup before hold, as above. After the Vt swap, again after the hold
-repair, it reads the routed extraction again for every net whose pins are
-the same by name, a resized cell's too, as B0's ECO does (Revision B0, ECO
-steps), since the repairs leave some of those nets on placement estimates
-that hide hold and overstate setup. The resizer's setup repair judges each
+setup before hold, as above. After a clock-leaf split, the Vt swap, the
+sizing below, the hold repair and each round of delay cells, it reads the
+routed extraction again for every net whose pins are the same by name, a
+resized cell's too, with the other nets on their placement estimates, as
+B0's ECO does (Revision B0, ECO steps), since the repairs leave some of
+those nets on placement estimates that hide hold and overstate setup. A
+hold buffer of the repair through which a setup path falls under 5 ps is
+removed again, and its endpoint gets a delay cell at its pin if it is still
+short of hold. The resizer's setup repair judges each
 resize on such estimates of the nets round the cell, and on run 24's layout
 it stopped at -8.1 ps on two ``fill_valid`` paths into the pool's
 ``beat_load_q``, worse than the -6.3 ps it started from. After the swap the
