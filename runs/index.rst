@@ -288,12 +288,12 @@ mode; hold is at FF. Area is cells and macros.
      - 10,326.1 (A0 cells), 10,378.1 (B0 cells)
      - ``r23_mended_rtl.rst``
    * - 24
-     - 9ff2f9e to f60ef3e, from a clean clone
-     - speed grade on the changed RTL to global route: the scan re-cut's loop guard raised; no overflow, hold met
-     - -10.16 (global route)
-     - -0.054
-     - 0.00 (estimates)
+     - 9ff2f9e to f95c5fe, one clone continued
+     - speed grade on the changed RTL to sign-off: four routed ECOs on one routed database; the fourth keeps the changed nets on estimates at each re-read; SIGNOFF PASS (27 checks)
+     - +5.5 (sign-off)
      - 0
-     - not run
-     - not measured
+     - +2.8 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 10,274.8 (cells)
      - ``r24_grade_grt.rst``
