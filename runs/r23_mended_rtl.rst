@@ -249,3 +249,79 @@ rebuilt, levels, faults, record``.
 Summary, drop maps, worst paths and hold-buffer places: ``runs/b0/``. Final
 layout: ``r23_b0_final.png``. ``make views`` and ``make views-b0`` on these
 layouts passed every read-back (integration notes, Hand-off views, Run 23).
+
+B0, third build
+---------------
+
+The re-read of A0's extraction in B0's second build left every net that
+the repairs made or changed with no wire at all, since ``read_spef`` drops
+the parasitics of every net that its file does not hold (found in the
+grade's ECO, run 24's record). The re-read now merges those nets'
+placement estimates into the extraction (aafe229), and reads again after
+each round of delay cells (f95c5fe). The clone was brought to f95c5fe and
+``make signoff-b0 THREADS=8 CHECK_JOBS=4 SIGNOFF_ARGS=--record`` ran again
+beside the grade's route; only B0's stages reran.
+
+The ECO repaired the same 80 slew misses (130 buffers, 6 resized); its
+hold repair found 323 endpoints and added 323 buffers; the delay-cell round
+found one endpoint under the margin (the second build, on bare pins, 39);
+setup took 1 buffer. 464 cells added or resized (second build 503), 868
+nets lost their wires.
+
+.. list-table:: B0 route attempts (eight threads)
+   :header-rows: 1
+
+   * - Attempt
+     - Router
+     - Result
+   * - 1
+     - 17 min 49 s, peak 24.1 GB
+     - 12 violations; their 12 kept nets go to the next attempt
+   * - 2
+     - 8 min 31 s, peak 19.1 GB
+     - 881 routed nets; 1 marker between a routed net and another; its kept net goes on
+   * - 3
+     - 8 min 1 s, peak 19.2 GB
+     - 882 routed nets beside 73,347 with A0's wires; no marker between a routed net and another
+
+Attempt 2 waited about an hour for the grade's ECO route to free the
+machine's memory. Every own check passed: touched 464 of 73,180 instances
+(0.638%, limit 2%; 458 added, 6 resized), SRAM placement and clock tree
+equal to A0's, clock-tree slew in both modes at three corners (worst clock
+pin 64.5 ps at SS; ``clk`` insertion mean 497.2 ps, spread 67.5 ps), cell
+mix (5,416 hold buffers, 5.33% of cell area, limit 8%; 3,759 on scan
+inputs), B0 margin ("nothing left"), and the reset and scan netlist
+simulations (16 chains). ``signoff run signoff/taipan_tex_b0.toml -j 8 -D
+a0=build/flow -D b0=build/b0 --record``: ``SIGNOFF PASS taipan_tex-b0: 28
+passed; not applicable: lock, antenna, rebuilt, levels, faults, record``.
+
+.. list-table:: B0 sign-off figures, third build against the second
+   :header-rows: 1
+
+   * - Figure
+     - Third build
+     - Second build
+   * - setup at SS (estimate)
+     - +7.75 ps
+     - +7.76 ps
+   * - hold at FF
+     - +2.30 ps
+     - +2.30 ps
+   * - signal slew at SS (limit 130 ps)
+     - 118.3 ps
+     - 118.3 ps
+   * - port registers' clock arrival from the mean, SS (limit 47.15 ps)
+     - 39.6 ps
+     - 39.6 ps
+   * - static IR drop, VDD and VSS (estimate)
+     - 1.46%, 1.60%
+     - 1.46%, 1.60%
+   * - workload power at TT (estimate)
+     - 94.73 mW
+     - 94.73 mW
+   * - cell area
+     - 10,375.8 µm²
+     - 10,378.1 µm²
+
+The third build is the B0 that HEAD builds; ``--record`` rewrote B0's rows
+of ``runs/signoff.csv``, and ``runs/b0/`` and ``r23_b0_final.png`` are its.
