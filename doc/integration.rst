@@ -10,9 +10,11 @@ reset, constrain, power and check the block, and say what each hand-off view
 was built from.
 
 Revisions A0 and B0 of the RTL as changed at 9ff2f9e are signed off by run
-23 (SIGNOFF PASS for A0 and for B0's second build). ``make views`` builds
-A0's views and ``make views-b0`` B0's, from each revision's database and
-SDCs (section Hand-off views); both were built from run 23's databases.
+23 (SIGNOFF PASS for A0 and for B0's third build), and the speed grade by
+run 24. ``make views`` builds A0's views and ``make views-b0`` B0's, from
+each revision's database and SDCs (section Hand-off views); both were built
+from run 23's databases, B0's from its third build.
+``make views-1200`` built the speed grade's views from run 24's layout.
 Release 1.1's views, of the RTL before that change, were built from runs 9,
 11, 13 and 14 and from the grade's run 20.
 
@@ -497,8 +499,8 @@ What was not done:
   the models' error against the netlist is unmeasured.
 - The timing models were written once a corner and compared with each
   other, not with a parent's flat timing.
-- Hold inside the block has little room at FF: +1.8 ps in A0, +0.8 ps in
-  B0 and +3.1 ps in the grade (sign-off, runs 9 and 20), over the hold
+- Hold inside the block has little room at FF: +1.3 ps in A0, +2.3 ps in
+  B0 and +2.8 ps in the grade (sign-off, runs 23 and 24), over the hold
   uncertainty that the specification sets. The sign-off command's notes on
   this kit (``signoff help closing``, ASAP7 at 20,000 cells and more) give
   hold inside a block 4 to 6 ps worse under a parent's flat timing than in
@@ -576,6 +578,12 @@ clock-to-output arcs is slower at SS than at TT than at FF (largest 1,002.4,
 719.2 and 559.3 ps for A0). These views replace run 14's, which belong to
 release 1.0.1's layouts.
 
+``make views-b0 THREADS=4`` ran again on B0's third build (f95c5fe), the
+B0 that the flow now builds, and every read-back passed as above (GDS
+130.2 MB; functional SDC at SS read back with setup +7.75 ps; largest
+clock-to-output arcs 1,002.3, 719.2 and 559.3 ps at SS, TT and FF). These
+replace the second build's B0 views.
+
 Speed grade ``taipan_tex_1200``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -586,16 +594,16 @@ come from ``build/g1200`` with ``sdc/func_1200.sdc`` and
 Its netlist and GDS use the kit's SLVT cells beside the LVT ones, so a
 parent reads the SLVT LEF and Liberty of the platform as well.
 
-``make views-1200 THREADS=4`` on run 20's layout (a clean checkout of
-494350e, signed off at 0bc626a; release 1.1) passed every read-back:
+``make views-1200 THREADS=4`` on run 24's layout, the grade of the changed
+RTL (its fourth routed ECO, at f95c5fe), passed every read-back:
 
-- GDS (132.1 MB), one top cell of 245 x 245 µm with the L alone on 100/0,
-  the 12 macros, no mask shape in the notch and no layer outside the kit's;
-  LEF (82.7 kB) with the L's obstructions;
+- GDS (132.7 MB), one top cell of 245 x 245 µm with the L alone on 100/0,
+  the die square alone on 235/0, the 12 macros, no mask shape in the notch
+  and no layer outside the kit's; LEF (82.7 kB) with the L's obstructions;
 - the six SDCs read back with the sign-off slacks (at SS functional: setup
-  +7.43 ps, hold +18.15 ps, worst output path +43.22 ps);
+  +5.51 ps, hold +17.04 ps, worst output path +38.30 ps);
 - the three timing models, and every one of 290 clock-to-output arcs slower
-  at SS than at TT than at FF (largest 875.4, 621.4 and 479.3 ps).
+  at SS than at TT than at FF (largest 886.1, 632.4 and 495.4 ps).
 
-Run 19's views (88bb2a0) read back as well, but that layout was not signed
-off (shift-mode slew at the ray-march outputs); run 20's replace them.
+These replace the views of release 1.1's grade (run 20), which belong to
+the RTL before 9ff2f9e.

@@ -15,13 +15,12 @@ RTL freeze). The layouts:
   changed RTL and signed off by run 23;
 - **B0**, the ECO on A0's routed database with 10 ps hold uncertainty and a
   130 ps signal slew limit, built on run 23's A0 and signed off by run 23's
-  second B0 build;
+  third B0 build;
 - **`taipan_tex_1200`**, the speed grade: the same RTL, macros, outline and
   pin edges, closed at 1.2 GHz (833 ps `clk`, 1,666 ps `axi_clk`) under B0's
   hold and slew rules, built from the RTL with its own clock tree, Vt mix
-  and scan order (plan, Speed grade 1200). On the changed RTL it has reached
-  global route (run 24). Its signed-off layout is release 1.1's (runs 20
-  and 22), of the RTL before 9ff2f9e.
+  and scan order (plan, Speed grade 1200), built from the changed RTL and
+  signed off by run 24.
 
 Release 1.1 (A0 and B0 of release 1.0.1, and the grade of runs 20 and 22)
 rebuilds at commit d0e755a, the last before the RTL change, with `make
@@ -38,30 +37,31 @@ The release history is in [`CHANGES.rst`](CHANGES.rst), the run table in
 
 ## Targets and results
 
-A0 and B0: run 23, sign-off's figures on the changed RTL (clean clone,
-eight threads; A0 built through d2a6412, B0 at f2bb177). The grade: release
-1.1's figures, of the RTL before 9ff2f9e (run 20, repeated by run 22). The last column says whether a figure is sign-off's or an own
+All three on the changed RTL, sign-off's figures at eight threads. A0: run
+23 (clean clone, built through d2a6412). B0: run 23's third B0 build, on
+run 23's A0 at f95c5fe. The grade: run 24 (one clone continued from
+9ff2f9e to f95c5fe). The last column says whether a figure is sign-off's or an own
 check's. Sign-off calls setup at SS, the static IR drop and the workload
 power estimates, since the SRAM timing views are typical only and the SRAM
 power is assumed.
 
-| Target | Specification | A0 (run 23) | B0 (run 23) | `taipan_tex_1200` (release 1.1) | Source |
+| Target | Specification | A0 (run 23) | B0 (run 23) | `taipan_tex_1200` (run 24) | Source |
 | --- | --- | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps; grade 833 ps | +4.5 ps (estimate) | +7.8 ps (estimate) | +7.4 ps (estimate) | sign-off, recorded; estimate (SRAM timing view typical only) |
-| Hold, every mode and corner | A0 5 ps, B0 and grade 10 ps uncertainty, 30 ps between clocks | +1.3 ps at FF | +2.3 ps at FF | +3.1 ps at FF | sign-off, recorded |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps; grade 833 ps | +4.5 ps (estimate) | +7.8 ps (estimate) | +5.5 ps (estimate) | sign-off, recorded; estimate (SRAM timing view typical only) |
+| Hold, every mode and corner | A0 5 ps, B0 and grade 10 ps uncertainty, 30 ps between clocks | +1.3 ps at FF | +2.3 ps at FF | +2.8 ps at FF | sign-off, recorded |
 | Hit throughput | one sample per cycle; grade 1000 hit samples per kilocycle | 1000 | 1000 | 1000 (at 0.833 ns) | sign-off bench |
 | Hit latency | at most 22 cycles | 21 cycles | 21 cycles | 20 cycles | sign-off bench |
-| Signal slew | A0 180 ps, B0 and grade 130 ps | 143.2 ps at SS | 118.3 ps at SS | 126.8 ps at SS | sign-off |
-| Clock-net slew at every tree pin | 100 ps at SS | 64.4 ps | 64.5 ps | 89.5 ps | own check |
-| Port registers' clock arrival | within 5% of the period of the mean (grade 41.65 ps) | 39.5 ps at SS | 39.6 ps at SS | 21.7 ps at SS | sign-off |
-| Clock insertion at SS, `clk` | (plan) | mean 496.9 ps, spread 67.3 ps | mean 497.2 ps, spread 67.5 ps (tree frozen) | mean 410.6 ps, spread 45.4 ps | own check |
-| SLVT share of cells | at most 28% | 0% | 0% | 1.53% (1,090 of 71,208) | own check |
-| Hold buffers, share of cell area | A0 6%, B0 8%, grade 6% | 5.03% (5,089) | 5.35% (5,455, 3,779 on scan inputs) | 1.77% (1,779, 102 on scan inputs) | own check |
-| Starting utilization | 52% of the L | 51.71% | | 51.74% | own check |
+| Signal slew | A0 180 ps, B0 and grade 130 ps | 143.2 ps at SS | 118.3 ps at SS | 126.7 ps at SS | sign-off |
+| Clock-net slew at every tree pin | 100 ps at SS | 64.4 ps | 64.5 ps | 72.5 ps | own check |
+| Port registers' clock arrival | within 5% of the period of the mean (grade 41.65 ps) | 39.5 ps at SS | 39.6 ps at SS | 22.7 ps at SS | sign-off |
+| Clock insertion at SS, `clk` | (plan) | mean 496.9 ps, spread 67.3 ps | mean 497.2 ps, spread 67.5 ps (tree frozen) | mean 425.6 ps, spread 47.2 ps | own check |
+| SLVT share of cells | at most 28% | 0% | 0% | 1.22% (880 of 71,989) | own check |
+| Hold buffers, share of cell area | A0 6%, B0 8%, grade 6% | 5.03% (5,089) | 5.33% (5,416, 3,759 on scan inputs) | 1.71% (1,730, 101 on scan inputs) | own check |
+| Starting utilization | 52% of the L | 51.71% | | 51.72% | own check |
 | Die area (bounding box) | at most 60,025 µm² | 60,025 µm² | the same | the same | sign-off |
-| Static IR drop | at most 3% per rail (grade: 3.4 and 1.14 mW macros) | 1.48% VDD, 1.60% VSS (estimate) | 1.46% VDD, 1.60% VSS (estimate) | 1.72% VDD, 1.53% VSS (estimate) | sign-off; estimate (SRAM power assumed) |
-| Power, workload at TT | (reported) | 94.71 mW (estimate) | 94.73 mW (estimate) | 111.96 mW (estimate) | sign-off, recorded; estimate (SRAM power assumed) |
-| Registers proved against the RTL | every register | 10,761 of 10,763, 2 on random runs | 33,746 of 33,748 compare points, 2 on random runs | 33,743 of 33,745 compare points, 2 on random runs | sign-off `equiv` and `rtl` |
+| Static IR drop | at most 3% per rail (grade: 3.4 and 1.14 mW macros) | 1.48% VDD, 1.60% VSS (estimate) | 1.46% VDD, 1.60% VSS (estimate) | 1.58% VDD, 1.62% VSS (estimate) | sign-off; estimate (SRAM power assumed) |
+| Power, workload at TT | (reported) | 94.71 mW (estimate) | 94.73 mW (estimate) | 112.05 mW (estimate) | sign-off, recorded; estimate (SRAM power assumed) |
+| Registers proved against the RTL | every register | 10,761 of 10,763, 2 on random runs | 33,746 of 33,748 compare points, 2 on random runs | 33,746 of 33,748 compare points, 2 on random runs | sign-off `equiv` and `rtl` |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 30 of 30, 17 of 20; 99.47% and 98.83% | the same bench and RTL as A0 | the same bench and RTL as B0 | sign-off |
 
 ## Closed and open
@@ -79,30 +79,34 @@ Closed:
   THREADS=8` in a clean clone, `SIGNOFF PASS` (27 checks), every own check
   passing. Record: `runs/r23_mended_rtl.rst`; summary, drop maps and worst
   paths in `runs/a0/`.
-- B0 on the changed RTL (`signoff/taipan_tex_b0.toml`): run 23's second B0
-  build, on run 23's A0 at f2bb177, `SIGNOFF PASS` (28 checks), every own
-  check passing. Its first build failed sign-off by 3.2 ps of hold at FF on
-  one input path that its ECO had judged on a placement estimate; B0's ECO
-  now reads A0's extraction again for every net whose pins its repairs
-  left unchanged. Record: `runs/r23_mended_rtl.rst`; summary, drop maps,
-  worst paths and hold-buffer places in `runs/b0/`.
-- Hand-off views of run 23's A0 and B0 (`make views`, `make views-b0`):
-  every read-back passes (integration notes, Hand-off views).
+- B0 on the changed RTL (`signoff/taipan_tex_b0.toml`): run 23's third B0
+  build, on run 23's A0 at f95c5fe, `SIGNOFF PASS` (28 checks), every own
+  check passing. B0's ECO reads A0's extraction again for every net whose
+  pins its repairs left unchanged, with the nets that they made or changed
+  on their placement estimates. Record: `runs/r23_mended_rtl.rst`;
+  summary, drop maps, worst paths and hold-buffer places in `runs/b0/`.
+- The speed grade on the changed RTL (`signoff/taipan_tex_1200.toml`): run
+  24, `make signoff-1200 THREADS=8` in one clone continued from 9ff2f9e to
+  f95c5fe, `SIGNOFF PASS` (27 checks), every own check passing, after four
+  routed ECOs on one routed database. Record: `runs/r24_grade_grt.rst`;
+  summary, drop maps, worst paths and own-check reports in `runs/g1200/`.
+- Hand-off views of run 23's A0 (`make views`), of B0's third build
+  (`make views-b0`) and of run 24's grade (`make views-1200`): every
+  read-back passes (integration notes, Hand-off views).
 - CI: `.ci/run` with an empty HOME and only the system's directories on
-  the `PATH`, from a clean clone of 12e82cb: 11 passed, 0 failed, in 17 min
-  36 s at nice 10 beside the grade's detailed route (A0's flow through
-  global placement 988 s and its early sign-off run 69 s in one lane; the
-  other steps in the other). Later commits change the grade's ECO scripts,
-  the views' SLVT switch, documents and records, none of which CI runs
-  except the documents (`make docs` passes). CI leaves out the grade's placement, tree, routes, ECO, own
+  the `PATH`, from a clean clone of 33ac133: 12 passed, 0 failed, in 17 min
+  36 s at nice 10 beside the routes of B0 and the grade (A0's flow through global placement
+  995 s and its early sign-off run 62 s in one lane; the other steps in the
+  other). Later commits change documents and records only (`make docs`
+  passes). CI leaves out the grade's placement, tree, routes, ECO, own
   checks, netlist simulations and full sign-off run, which `make
   signoff-1200` runs.
 
 Open:
 
-- The speed grade on the changed RTL: global route reached with setup WNS
-  -10.16 ps at SS on estimates, on `fill_valid` input paths (run 24);
-  detailed route, routed ECO and sign-off not run.
+- The grade of run 24 and B0's third build were each built in a clone
+  continued stage by stage, not in one call from a clean checkout of
+  f95c5fe.
 - Three control mutants survive the sign-off bench within its bars (17 of
   20 against 14); the activity simulation covers them (`make
   activity-faults`).
@@ -165,6 +169,10 @@ takes up to 32.5 GB. A stage reruns when its inputs' content changes;
   `flow/scripts/`, so that no A0 or B0 stage input changed; a change to one
   must be made in both until A0's scripts take the grade's settings.
 - A0's routed ECO routes every net again (47 to 53 min, up to 32.5 GB).
+  Unlike B0's and the grade's, it does not read the routed extraction
+  again after its repairs, so its hold repair and delay-cell rounds judge
+  the nets that a repair re-estimated on their estimates (plan, Revision
+  B0, ECO steps); A0's sign-off found no miss from it in run 23.
   A0's clock-tree branch lists come out in a run-dependent order (the
   grade's are sorted).
 - B0 routes only its own nets from DEF and splices A0's wires back; its rule
@@ -174,7 +182,7 @@ takes up to 32.5 GB. A stage reruns when its inputs' content changes;
   corners, not at TT alone as sign-off does.
 - A rebuild repeats the release by test, not proof (run 14), at ten threads
   on this machine's OpenROAD.
-- Hold inside the block keeps +0.8 to +3.1 ps at FF over the specified
+- Hold inside the block keeps +1.3 to +2.8 ps at FF over the specified
   uncertainty, less than the 4 to 6 ps by which a parent's flat timing can
   read hold inside a block worse than the block alone (sign-off command's
   notes on this kit); not measured here (integration notes, What was not
@@ -190,7 +198,9 @@ takes up to 32.5 GB. A stage reruns when its inputs' content changes;
   so a wrong valid bit feeding both passes it; it covers the first reset
   only, with `scan_en` at 0.
 - Code written twice: the routed ECO's delay-cell patch (`flow/scripts/eco.tcl`,
-  `b0_eco.tcl`, and the grade's `flow/grade/eco.tcl`), the map drawing
+  `b0_eco.tcl`, and the grade's `flow/grade/eco.tcl`), the re-read of the
+  routed extraction with the changed nets on their estimates (`b0_eco.tcl`,
+  `flow/grade/eco.tcl`), the map drawing
   (`flow/scripts/layout_image.py`, `signoff_summary.py`), and the fallback
   for escaped net names (`b0_route.tcl`, `b0_route_prep.tcl`,
   `flow/grade/eco_route.tcl`).
