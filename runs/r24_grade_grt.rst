@@ -144,7 +144,7 @@ The second ECO's miss was at the four admission clock gates' enables
 Before the ECO, in an STA session on the routed database and its
 extraction, those paths had +72 ps of setup and every hold path from
 ``req_valid`` +32.9 ps at FF. The ECO's slew repair had split the
-116 µm net from ``req_valid``'s input buffer (slew 149.8 ps at SS on
+116 µm net from ``wire3642``, the first buffer behind ``req_valid`` (slew 149.8 ps at SS on
 ``_077570_/C``) with two LVT BUFx3 repeaters, whose nets are 56 µm and
 48 µm. The re-read of the routed extraction after the Vt swap (f2bb177)
 then left those two nets with no wire at all, since ``read_spef`` drops
@@ -154,7 +154,9 @@ the placement estimate had 9.87 fF and 8.59 fF of wire and the routed
 layout 10.3 fF and 10.9 fF. On those bare pins ``u_admission.ready_q``'s
 hold read -1.06 ps at FF, the hold repair put a 59 ps HB4xp67
 (``hold18266``) on ``req_valid``'s input, and its view of the enables'
-setup fell from +101 ps to +37 ps; routed, the enables missed by 25.4 ps::
+setup fell from +101 ps to +37 ps. Routed, the enables missed by 25.4 ps
+(an STA session on the routed layout's extraction; the route session's
+report gave -25.36 ps)::
 
    req_valid (in)                      758.40
    hold18266/Y     HB4xp67     0.71 fF  817.21
